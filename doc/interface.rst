@@ -361,39 +361,39 @@ domain is in reset, an access to them ends at once with PSLVERR.
 
 The register map is as follows.
 
-========  =====================  =====  ==========  ============================================
-Address   Name                   Type   Reset       Fields
-========  =====================  =====  ==========  ============================================
-0x000     ID                     RO     0x41545501  Identification (local)
-0x004     DOMAIN                 RO     0           bit 0: main domain out of reset (local)
-0x100     CONTROL                RW     0x1         bit 0: scrubber enable
-0x104     SCRUB_INTERVAL         RW     0x400       bits 15:0: forced scrub read interval in cycles
-0x108     STATUS                 RO     0           bit 0: tag clear running (reset or invalidate-all);
-                                                    bit 1: invalidation of a key pending;
-                                                    bits 3:2: migration phase; bit 4: hold active;
-                                                    bits 9:8: current epoch
-0x10C     COMMAND                WO     \-          bit 0: invalidate-all
-0x110     INVALIDATE_KEY         WO     \-          bits 19:0 vnode, bits 25:20 job
-0x120     MIGRATE_KEY            RW     0           bits 19:0 vnode, bits 25:20 job
-0x124     MIGRATE_MAP            RW     0           bits 11:0 node, bits 19:12 route, bits 24:20 size
-0x128     MIGRATE_BASE           RW     0           bits 31:0 base
-0x12C     MIGRATE_CONTROL        RW     0           write bit 0: start, bit 1: commit;
-                                                    read bits 1:0: phase
-0x130     EPOCH_COUNT0           RO     0           bits 15:0: count of epoch 0
-0x134     EPOCH_COUNT1           RO     0           bits 15:0: count of epoch 1
-0x138     EPOCH_COUNT2           RO     0           bits 15:0: count of epoch 2
-0x13C     EPOCH_COUNT3           RO     0           bits 15:0: count of epoch 3
-0x140     INJECT_CONTROL         RW     0           bit 0: armed; bit 1: target (0 tag, 1 data)
-0x144     INJECT_MASK_LO         RW     0           bits 31:0 of the mask
-0x148     INJECT_MASK_HI         RW     0           bits 63:32 of the mask
-0x150     COUNT_TAG_CORRECTED    RC     0           bits 15:0, saturating
-0x154     COUNT_DATA_CORRECTED   RC     0           bits 15:0, saturating
-0x158     COUNT_UNCORRECTABLE    RC     0           bits 15:0, saturating
-0x15C     COUNT_FILL_DROPPED     RC     0           bits 15:0, saturating
-0x160     COUNT_COMPLETION_DROPPED RC   0           bits 15:0, saturating
-0x400     JOB0 to JOB63          RW     0           at 0x400 + 4j: bit 0 enable, bits 13:8
-          (to 0x4FC)                                granularity g, bits 20:16 node count n
-========  =====================  =====  ==========  ============================================
+========  ==========================  =====  ==========  ============================================
+Address   Name                        Type   Reset       Fields
+========  ==========================  =====  ==========  ============================================
+0x000     ID                          RO     0x41545501  Identification (local)
+0x004     DOMAIN                      RO     0           bit 0: main domain out of reset (local)
+0x100     CONTROL                     RW     0x1         bit 0: scrubber enable
+0x104     SCRUB_INTERVAL              RW     0x400       bits 15:0: forced scrub read interval in cycles
+0x108     STATUS                      RO     0           bit 0: tag clear running (reset or invalidate-all);
+                                                         bit 1: invalidation of a key pending;
+                                                         bits 3:2: migration phase; bit 4: hold active;
+                                                         bits 9:8: current epoch
+0x10C     COMMAND                     WO     \-          bit 0: invalidate-all
+0x110     INVALIDATE_KEY              WO     \-          bits 19:0 vnode, bits 25:20 job
+0x120     MIGRATE_KEY                 RW     0           bits 19:0 vnode, bits 25:20 job
+0x124     MIGRATE_MAP                 RW     0           bits 11:0 node, bits 19:12 route, bits 24:20 size
+0x128     MIGRATE_BASE                RW     0           bits 31:0 base
+0x12C     MIGRATE_CONTROL             RW     0           write bit 0: start, bit 1: commit;
+                                                         read bits 1:0: phase
+0x130     EPOCH_COUNT0                RO     0           bits 15:0: count of epoch 0
+0x134     EPOCH_COUNT1                RO     0           bits 15:0: count of epoch 1
+0x138     EPOCH_COUNT2                RO     0           bits 15:0: count of epoch 2
+0x13C     EPOCH_COUNT3                RO     0           bits 15:0: count of epoch 3
+0x140     INJECT_CONTROL              RW     0           bit 0: armed; bit 1: target (0 tag, 1 data)
+0x144     INJECT_MASK_LO              RW     0           bits 31:0 of the mask
+0x148     INJECT_MASK_HI              RW     0           bits 63:32 of the mask
+0x150     COUNT_TAG_CORRECTED         RC     0           bits 15:0, saturating
+0x154     COUNT_DATA_CORRECTED        RC     0           bits 15:0, saturating
+0x158     COUNT_UNCORRECTABLE         RC     0           bits 15:0, saturating
+0x15C     COUNT_FILL_DROPPED          RC     0           bits 15:0, saturating
+0x160     COUNT_COMPLETION_DROPPED    RC     0           bits 15:0, saturating
+0x400     JOB0 to JOB63               RW     0           at 0x400 + 4j: bit 0 enable, bits 13:8
+          (to 0x4FC)                                     granularity g, bits 20:16 node count n
+========  ==========================  =====  ==========  ============================================
 
 RC registers are read-only counters that any write clears. A write to
 INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
