@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------
+# detail_place.tcl  Repair, legal placement and placed timing
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+load_stage SS $flow_dir/3_global_place.odb
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ------------------------------------------------------------------
+# Design repair
+# ------------------------------------------------------------------
+# scan_en is held by case analysis in the functional mode, so repair
+# would leave its thousands of loads unbuffered without -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------
+detailed_placement
+improve_placement
+
+# ------------------------------------------------------------------
+# Setup repair under ideal clocks
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -report_file_name $report_dir/detail_place_check.txt
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -error_file $report_dir/grid_$net_name.txt
+}
+
+# ------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+set timing $report_dir/detail_place_timing.txt
+report_worst_slack -max -digits 1                 > $timing
+report_tns -digits 1                              >> $timing
+report_checks -path_delay max -group_path_count 5 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/detail_place_electrical.txt
+report_design_area
+puts [format "placed timing: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+
+write_db      $flow_dir/4_detail_place.odb
+write_def     $flow_dir/4_detail_place.def
+write_verilog $flow_dir/4_detail_place.v
+
+# ------------------------------------------------------------------
+# Congestion at placement
+# ------------------------------------------------------------------
+# A trial global route shows whether the channels still route beside
+# the dense M5 straps; its routes are not saved.
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/detail_place_congestion.rpt
