@@ -262,7 +262,10 @@ requests end with status 3.
 
 An entry is stale when an invalidate-all, an invalidation of its key or
 a migration of its key (at start and at commit) was issued after its
-walk request. A stale fill installs nothing, whatever its fault bit, and
+walk request, or in the cycle in which the entry was taken. The stale
+bit is read when the fill is taken for installation, so that a fill
+that arrived clean and went stale before the bank took it installs
+nothing. A stale fill installs nothing, whatever its fault bit, and
 its waiting requests look the key up again, and walk again if they miss.
 Stale takes precedence over fault.
 
@@ -309,8 +312,16 @@ walker's table can be changed while K is held.
 
 A start in another phase than idle, or a commit in another phase than
 held, ends its APB access with PSLVERR and changes nothing. One migration
-runs at a time, so two-bit epochs do not alias. Walks for K never run
-while K is held, and fills for K are not installed then.
+runs at a time, so two-bit epochs do not alias.
+
+While K is held, no walk request for K is sent after the start, and no
+fill for K is taken for installation after the start. A walk request
+already presented on the ``fill_req_`` port at the start may still be
+taken, but its fill is stale. A fill taken for installation just before
+the start is written and then removed by the start's invalidation. The
+new mapping is written only after that invalidation has been written.
+A lookup of K that misses in the cycle of the start, or later, waits
+held and sends no walk.
 
 8 Invalidation, scrubbing and errors
 ====================================
