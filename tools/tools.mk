@@ -15,11 +15,18 @@ CPUS    ?= 0-7
 THREADS ?= 8
 PIN     := taskset -c $(CPUS)
 
+# Version lines, hashed into the stamps of the stages each tool runs
+SYNTH_VERSION  = $(shell $(GATESYN) --version)
+LAYOUT_VERSION = $(shell $(LAYPNR) --version)
+PROVE_VERSION  = $(shell $(EQCHECK) --version)
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
 # $(SYNTHESIZE) DESIGN_JSON SDC OUT_DIR
 SYNTHESIZE = $(PIN) $(GATESYN) tools/synth.tcl
+# $(SYNTH_SUMMARY) LOG prints the line with cells, area and the clock estimate.
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # ------------------------------------------------------------------
 # Layout
@@ -35,3 +42,7 @@ SIMULATE = $(PIN) $(POPPY) sim
 VERILATE = $(PIN) $(POPPY) verilate
 # $(PROVE) JOB_FILE
 PROVE    = $(PIN) $(EQCHECK) --config
+# $(PROVE_RTL) DESIGN_JSON NETLIST STAGES_DIR OUT_DIR proves a layout
+# netlist equal to the RTL, with scan held off.
+EQUIV_SCRIPT := tools/equiv.tcl
+PROVE_RTL = $(PIN) env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tclsh $(EQUIV_SCRIPT)
