@@ -1,33 +1,68 @@
 # ------------------------------------------------------------------
-# Makefile  Build of the rhea_atu block
+# Makefile  Build and checks of the rhea_atu block
 # ------------------------------------------------------------------
 
-include tools/tools.mk
+include $(wildcard tools/*.mk)
 
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place ci-flow picture clean
+.PHONY: all test kit kit-check synth floorplan place ci-flow picture equiv early function \
+        cts route final views signoff clean FORCE
 
 # ------------------------------------------------------------------
 # Folders and inputs
 # ------------------------------------------------------------------
-BUILD_DIR   := build
-KIT_DIR     := $(BUILD_DIR)/kit
-SYNTH_DIR   := $(BUILD_DIR)/synth
-FLOW_DIR    := $(BUILD_DIR)/flow
-REPORT_DIR  := $(FLOW_DIR)/reports
-LOG_DIR     := $(FLOW_DIR)/logs
+BUILD_DIR       := build
+KIT_DIR         := $(BUILD_DIR)/kit
+SYNTH_DIR       := $(BUILD_DIR)/synth
+FLOW_DIR        := $(BUILD_DIR)/flow
+REPORT_DIR      := $(FLOW_DIR)/reports
+LOG_DIR         := $(FLOW_DIR)/logs
+EQUIV_DIR       := $(BUILD_DIR)/equiv
+SIGNOFF_DIR     := $(BUILD_DIR)/signoff
+STAMP_DIR       := $(BUILD_DIR)/stamps
 
-DESIGN_JSON := design.json
-FUNC_SDC    := constraints/rhea_atu_func.sdc
-RTL_FILES   := $(wildcard rtl/*.sv)
-SDC_FILES   := $(wildcard constraints/*.sdc)
-SETTINGS    := flow/settings.tcl
-TECH_LEF    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-NETLIST     := $(SYNTH_DIR)/rhea_atu.v
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 
-OPENROAD    ?= openroad
+DESIGN_JSON     := design.json
+FUNC_SDC        := constraints/rhea_atu_func.sdc
+RTL_FILES       := $(wildcard rtl/*.sv)
+BENCH_FILES     := $(wildcard tb/*.sv model/*.sv sram/*.sv) $(wildcard tb/pending signoff/pending)
+SDC_FILES       := $(wildcard constraints/*.sdc)
+SDC_HELPER      := /opt/signoff/sdc.tcl
+SETTINGS        := flow/settings.tcl
+SIGNOFF_CONFIG  := signoff/rhea_atu.toml
+SIGNOFF_FILES   := $(wildcard signoff/*.toml)
 
-export KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
+TECH_LEF        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_FILES       := $(TECH_LEF) $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
+KIT_SOURCES     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+NETLIST         := $(SYNTH_DIR)/rhea_atu.v
+PLACED_CI       := $(FLOW_DIR)/3_global_place
+
+OPENROAD        ?= openroad
+SIGNOFF         ?= signoff
+SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
+
+export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
+
+all: place
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# Each stage depends on a stamp that holds the hashes of its inputs and
+# the words given as settings. The stamp is recomputed on every call but
+# rewritten only when its text changes, so a stage is redone when the
+# content of an input changes and never for a new file date alone.
+# $(call refresh_stamp,SETTINGS)
+define refresh_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^) && printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
 
 # Runs one layout script with its log; the log's tail shows on failure.
 # $(call layout_step,SCRIPT,LOG_NAME[,ENVIRONMENT])
@@ -36,53 +71,102 @@ define layout_step
 $(3) $(LAYOUT) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-all: place
+# Fails unless a report.json of the sign-off command gives the verdict
+# PARTIAL with every check and item passed, and lists what did not pass.
+# $(call signoff_verdict,REPORT_JSON)
+define signoff_verdict
+python3 -c 'import json, sys; \
+report = json.load(open(sys.argv[1])); \
+bad = ["%s  %s  %s" % (item["status"].upper(), name + "/" + item["name"], item.get("text", "")) \
+       for name, check in report["checks"].items() for item in check["items"] if item["status"] != "pass"]; \
+bad += ["%s  %s" % (check["status"].upper(), name) for name, check in report["checks"].items() \
+        if check["status"] != "pass" and all(item["status"] == "pass" for item in check["items"])]; \
+print("\n".join(bad)); \
+print("%s: %s, %d checks, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(bad))); \
+sys.exit(report["verdict"] != "PARTIAL" or len(bad) > 0 or not report["checks"])' $(1)
+endef
 
 # ------------------------------------------------------------------
 # Seven-layer kit
 # ------------------------------------------------------------------
-kit: $(TECH_LEF)
+kit: $(KIT_FILES)
 
-$(TECH_LEF): kit/derive_kit.tcl
+$(STAMP_DIR)/kit: kit/derive_kit.tcl $(KIT_SOURCES) FORCE
+	$(refresh_stamp)
+
+$(KIT_FILES) &: $(STAMP_DIR)/kit
 	tclsh kit/derive_kit.tcl $(KIT_DIR)
+
+kit-check: $(KIT_DIR)/check.txt
+
+$(STAMP_DIR)/kit-check: tests/kit/check_kit.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
+	$(refresh_stamp)
+
+$(KIT_DIR)/check.txt: $(STAMP_DIR)/kit-check
+	tclsh tests/kit/check_kit.tcl $(KIT_DIR) > $@ || { cat $@; exit 1; }
+	@tail -1 $@
 
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
 synth: $(NETLIST) $(SYNTH_DIR)/vt_share.txt
 
-$(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SETTINGS) | $(TECH_LEF)
+$(STAMP_DIR)/synth: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SDC_HELPER) tools/synth.tcl $(SETTINGS) \
+                    $(KIT_FILES) FORCE
+	$(call refresh_stamp,$(SYNTH_VERSION))
+
+$(NETLIST): $(STAMP_DIR)/synth
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
-$(SYNTH_DIR)/vt_share.txt: $(NETLIST) checks/vt_share.tcl
-	tclsh checks/vt_share.tcl $< $@
+$(STAMP_DIR)/vt_share: $(NETLIST) checks/vt_share.tcl FORCE
+	$(refresh_stamp)
+
+$(SYNTH_DIR)/vt_share.txt: $(STAMP_DIR)/vt_share
+	tclsh checks/vt_share.tcl $(NETLIST) $@
 
 # ------------------------------------------------------------------
 # Floorplan, scan swap and placement
 # ------------------------------------------------------------------
+# Every layout stage reads the settings and the constraints.
+LAYOUT_INPUTS = $(SETTINGS) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES)
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb $(REPORT_DIR)/track_share.txt
 
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(TECH_LEF)
+$(STAMP_DIR)/floorplan: $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan
 	$(call layout_step,flow/floorplan.tcl,1_floorplan)
 	@cat $(REPORT_DIR)/floorplan.txt
 
-$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(STAMP_DIR)/scan_swap: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_scan_swap.odb: $(STAMP_DIR)/scan_swap
 	$(call layout_step,flow/scan_swap.tcl,2_scan_swap)
 
-$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_scan_swap.odb flow/global_place.tcl
+$(STAMP_DIR)/global_place: $(FLOW_DIR)/2_scan_swap.odb flow/global_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(PLACED_CI).odb $(PLACED_CI).def $(PLACED_CI).v &: $(STAMP_DIR)/global_place
 	$(call layout_step,flow/global_place.tcl,3_global_place)
 	@cat $(REPORT_DIR)/scan_chains.txt
 
-$(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/3_global_place.odb flow/detail_place.tcl
+$(STAMP_DIR)/detail_place: $(PLACED_CI).odb flow/detail_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/4_detail_place.v &: \
+        $(STAMP_DIR)/detail_place
 	$(call layout_step,flow/detail_place.tcl,4_detail_place)
 	@head -2 $(REPORT_DIR)/detail_place_timing.txt
 
-$(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/4_detail_place.v: $(FLOW_DIR)/4_detail_place.odb
+$(STAMP_DIR)/ir_place: $(FLOW_DIR)/4_detail_place.odb flow/ir_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
 
-$(REPORT_DIR)/ir_place.txt: $(FLOW_DIR)/4_detail_place.odb flow/ir_place.tcl
+$(REPORT_DIR)/ir_place.txt: $(STAMP_DIR)/ir_place
 	$(call layout_step,flow/ir_place.tcl,5_ir_place)
 	@cat $@
 
@@ -90,40 +174,122 @@ place: $(FLOW_DIR)/4_detail_place.odb $(REPORT_DIR)/ir_place.txt $(REPORT_DIR)/f
        $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/vt_share_placed.txt $(FLOW_DIR)/4_detail_place.png
 
 # ------------------------------------------------------------------
-# Own checks
+# Floorplan, grid and cell checks
 # ------------------------------------------------------------------
-$(REPORT_DIR)/track_share.txt: $(FLOW_DIR)/1_floorplan.odb checks/track_share.tcl
-	$(call layout_step,checks/track_share.tcl,track_share,DB=$< REPORT=$@)
+$(STAMP_DIR)/track_share: $(FLOW_DIR)/1_floorplan.odb checks/track_share.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/track_share.txt: $(STAMP_DIR)/track_share
+	$(call layout_step,checks/track_share.tcl,track_share,DB=$(FLOW_DIR)/1_floorplan.odb REPORT=$@)
 	@cat $@
 
-$(REPORT_DIR)/floorplan_check_global.txt: $(FLOW_DIR)/3_global_place.odb checks/floorplan_check.tcl
-	$(call layout_step,checks/floorplan_check.tcl,floorplan_check_global,DB=$< REPORT=$@)
+$(STAMP_DIR)/floorplan_check_global: $(PLACED_CI).odb checks/floorplan_check.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/floorplan_check_global.txt: $(STAMP_DIR)/floorplan_check_global
+	$(call layout_step,checks/floorplan_check.tcl,floorplan_check_global,DB=$(PLACED_CI).odb REPORT=$@)
 	@tail -1 $@
 
-$(REPORT_DIR)/floorplan_check_detail.txt: $(FLOW_DIR)/4_detail_place.odb checks/floorplan_check.tcl
-	$(call layout_step,checks/floorplan_check.tcl,floorplan_check_detail,DB=$< REPORT=$@)
+$(STAMP_DIR)/floorplan_check_detail: $(FLOW_DIR)/4_detail_place.odb checks/floorplan_check.tcl \
+                                     $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/floorplan_check_detail.txt: $(STAMP_DIR)/floorplan_check_detail
+	$(call layout_step,checks/floorplan_check.tcl,floorplan_check_detail,DB=$(FLOW_DIR)/4_detail_place.odb REPORT=$@)
 	@tail -1 $@
 
-$(REPORT_DIR)/vt_share_placed.txt: $(FLOW_DIR)/4_detail_place.v checks/vt_share.tcl
-	tclsh checks/vt_share.tcl $< $@
+$(STAMP_DIR)/vt_share_placed: $(FLOW_DIR)/4_detail_place.v checks/vt_share.tcl FORCE
+	$(refresh_stamp)
+
+$(REPORT_DIR)/vt_share_placed.txt: $(STAMP_DIR)/vt_share_placed
+	tclsh checks/vt_share.tcl $(FLOW_DIR)/4_detail_place.v $@
 
 # ------------------------------------------------------------------
 # Picture of the placed design
 # ------------------------------------------------------------------
 picture: $(FLOW_DIR)/4_detail_place.png
 
-$(FLOW_DIR)/4_detail_place.png: $(FLOW_DIR)/4_detail_place.def flow/picture.tcl
-	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
-	    > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+$(STAMP_DIR)/picture: $(FLOW_DIR)/4_detail_place.def flow/picture.tcl $(SETTINGS) $(KIT_FILES) FORCE
+	$(refresh_stamp)
+
+$(FLOW_DIR)/4_detail_place.png: $(STAMP_DIR)/picture
+	DEF=$(FLOW_DIR)/4_detail_place.def PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	    flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------
-# Continuous integration: the flow through global placement
+# Clock tree, routing, finishing and hand-off views
 # ------------------------------------------------------------------
-ci-flow: synth $(FLOW_DIR)/3_global_place.odb $(REPORT_DIR)/track_share.txt \
-         $(REPORT_DIR)/floorplan_check_global.txt
+# The stages after detailed placement join here, each on the stamp of
+# its inputs as above.
+cts route final views:
+	@echo "make $@: the stage is not in this Makefile yet"
+	@exit 1
+
+# ------------------------------------------------------------------
+# Equivalence of the CI netlist against the RTL
+# ------------------------------------------------------------------
+equiv: $(EQUIV_DIR)/equiv.txt
+
+$(STAMP_DIR)/equiv: $(PLACED_CI).v $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(call refresh_stamp,$(SYNTH_VERSION) $(PROVE_VERSION))
+
+$(EQUIV_DIR)/equiv.txt: $(STAMP_DIR)/equiv
+	$(PROVE_RTL) $(DESIGN_JSON) $(PLACED_CI).v $(SYNTH_DIR)/stages $(EQUIV_DIR) > $(EQUIV_DIR).log 2>&1 \
+	    || { tail -30 $(EQUIV_DIR).log; exit 1; }
+	@tail -1 $@
+
+# ------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------
+# The function run checks the lock, design.json, the bench and the
+# mutants on the RTL. The early run holds the constraints and taps of
+# the CI placement to the limits.
+function: $(SIGNOFF_DIR)/function.verdict
+early: $(SIGNOFF_DIR)/early.verdict
+
+$(STAMP_DIR)/function: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_FILES) FORCE
+	$(call refresh_stamp,$(SIGNOFF_VERSION))
+
+$(SIGNOFF_DIR)/function.verdict: $(STAMP_DIR)/function
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_DIR)/function 2>&1 | tee $(SIGNOFF_DIR)/function.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/function/report.json) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+$(STAMP_DIR)/early: $(PLACED_CI).def $(DESIGN_JSON) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) \
+                    $(KIT_FILES) FORCE
+	$(call refresh_stamp,$(SIGNOFF_VERSION))
+
+$(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_CI).def \
+	    --out $(SIGNOFF_DIR)/early 2>&1 | tee $(SIGNOFF_DIR)/early.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/early/report.json) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The whole run needs the finished layout and views.
+signoff: final views
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floorplan_check_global.txt
+
+# Every step runs even after another has failed, so that one CI run
+# reports them all. The function run takes longest and goes beside the
+# flow.
+test:
+	$(MAKE) --no-print-directory --keep-going --jobs=2 --output-sync=target kit-check function ci-flow equiv early
+
+# ------------------------------------------------------------------
+# Protocol models
+# ------------------------------------------------------------------
+include model/murphi/model.mk
 
 # ------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(EQUIV_DIR).log $(SIGNOFF_DIR) $(STAMP_DIR)

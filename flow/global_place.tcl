@@ -160,4 +160,6 @@ foreach net_name {VDD VSS} {
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/global_place_timing.txt
 report_tns >> $report_dir/global_place_timing.txt
-write_db $flow_dir/3_global_place.odb
+write_db      $flow_dir/3_global_place.odb
+write_def     $flow_dir/3_global_place.def
+write_verilog $flow_dir/3_global_place.v
