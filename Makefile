@@ -163,7 +163,17 @@ $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/4_deta
 	$(call layout_step,flow/detail_place.tcl,4_detail_place)
 	@head -2 $(REPORT_DIR)/detail_place_timing.txt
 
-$(STAMP_DIR)/ir_place: $(FLOW_DIR)/4_detail_place.odb flow/ir_place.tcl $(LAYOUT_INPUTS) FORCE
+# The workload of the bench on the placed netlist gives the activity for
+# the power behind the IR figure.
+$(STAMP_DIR)/activity: $(FLOW_DIR)/4_detail_place.v flow/activity.tcl tools/activity.mk $(DESIGN_JSON) \
+                       $(BENCH_FILES) rtl/rhea_atu_pkg.sv FORCE
+	$(call refresh_stamp,$(ACTIVITY_VERSION))
+
+$(FLOW_DIR)/activity/workload.saif: $(STAMP_DIR)/activity
+	$(call record_activity,$(FLOW_DIR)/4_detail_place.v,$(FLOW_DIR)/activity)
+
+$(STAMP_DIR)/ir_place: $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/activity/workload.saif flow/ir_place.tcl \
+                       $(LAYOUT_INPUTS) FORCE
 	$(call refresh_stamp,$(LAYOUT_VERSION))
 
 $(REPORT_DIR)/ir_place.txt: $(STAMP_DIR)/ir_place
@@ -219,11 +229,69 @@ $(FLOW_DIR)/4_detail_place.png: $(STAMP_DIR)/picture
 # ------------------------------------------------------------------
 # Clock tree, routing, finishing and hand-off views
 # ------------------------------------------------------------------
-# The stages after detailed placement join here, each on the stamp of
-# its inputs as above.
-cts route final views:
-	@echo "make $@: the stage is not in this Makefile yet"
-	@exit 1
+SHIFT_SDC  := constraints/rhea_atu_shift.sdc
+PYTHON_EXE ?= /opt/eda/bin/python3
+export SHIFT_SDC PYTHON_EXE OPENROAD
+
+cts: $(FLOW_DIR)/5_cts.odb $(REPORT_DIR)/clock_tree_cts.txt
+route: $(FLOW_DIR)/7_eco.odb $(REPORT_DIR)/clock_tree.txt
+final: $(FLOW_DIR)/final.gds $(REPORT_DIR)/gds_layers.txt $(REPORT_DIR)/vt_share_final.txt
+
+$(STAMP_DIR)/cts: $(FLOW_DIR)/4_detail_place.odb flow/5_cts.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_cts.odb: $(STAMP_DIR)/cts
+	$(call layout_step,flow/5_cts.tcl,5_cts)
+	@head -4 $(REPORT_DIR)/cts_timing.txt
+
+$(STAMP_DIR)/route: $(FLOW_DIR)/5_cts.odb flow/6_route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route
+	$(call layout_step,flow/6_route.tcl,6_route)
+	@cat $(REPORT_DIR)/route_checks.txt
+
+# The ECO stage repairs what the extracted routed layout still misses.
+$(STAMP_DIR)/eco: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco
+	$(call layout_step,flow/7_eco.tcl,7_eco)
+	@head -4 $(REPORT_DIR)/eco_timing.txt
+
+$(STAMP_DIR)/final: $(FLOW_DIR)/7_eco.odb flow/8_final.tcl flow/8_gds.py flow/picture.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png &: $(STAMP_DIR)/final
+	$(call layout_step,flow/8_final.tcl,8_final)
+
+$(STAMP_DIR)/clock_tree_cts: $(FLOW_DIR)/5_cts.odb checks/clock_tree.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/clock_tree_cts.txt: $(STAMP_DIR)/clock_tree_cts
+	$(call layout_step,checks/clock_tree.tcl,clock_tree_cts,DB=$(FLOW_DIR)/5_cts.odb REPORT=$@)
+	@tail -1 $@
+
+$(STAMP_DIR)/clock_tree: $(FLOW_DIR)/7_eco.odb checks/clock_tree.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/clock_tree.txt: $(STAMP_DIR)/clock_tree
+	$(call layout_step,checks/clock_tree.tcl,clock_tree,DB=$(FLOW_DIR)/7_eco.odb REPORT=$@)
+	@tail -1 $@
+
+$(STAMP_DIR)/gds_layers: $(FLOW_DIR)/final.gds checks/gds_layers.py FORCE
+	$(refresh_stamp)
+
+$(REPORT_DIR)/gds_layers.txt: $(STAMP_DIR)/gds_layers
+	$(PYTHON_EXE) checks/gds_layers.py $(FLOW_DIR)/final.gds $@ > $(LOG_DIR)/gds_layers.log 2>&1 \
+	    || { cat $(LOG_DIR)/gds_layers.log; exit 1; }
+	@tail -1 $@
+
+$(STAMP_DIR)/vt_share_final: $(FLOW_DIR)/final.v checks/vt_share.tcl FORCE
+	$(refresh_stamp)
+
+$(REPORT_DIR)/vt_share_final.txt: $(STAMP_DIR)/vt_share_final
+	tclsh checks/vt_share.tcl $(FLOW_DIR)/final.v $@
 
 # ------------------------------------------------------------------
 # Equivalence of the CI netlist against the RTL

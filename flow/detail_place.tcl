@@ -9,10 +9,12 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # ------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------
-# scan_en is held by case analysis in the functional mode, so repair
-# would leave its thousands of loads unbuffered without -case_ports.
+# scan_en is held by case analysis in the functional mode, so plain
+# repair leaves its loads unbuffered; the router's hook covers it.
 estimate_parasitics -placement
-repair_design -case_ports
+if {![stage_hook repair_design]} {
+    repair_design
+}
 
 # ------------------------------------------------------------------
 # Legal placement

@@ -185,13 +185,18 @@ set die_w  [um [$die xMax]]
 set die_h  [um [$die yMax]]
 set half_h [expr {$die_h / 2.0}]
 
+# The halves stand 0.5 um apart, so that no pin shape of port 0 reaches
+# below the middle of the edge or one of port 1 above it.
+set north_from [expr {$half_h + 0.5}]
+set south_to   [expr {$half_h - 0.5}]
+
 place_pin -pin_name clk   -layer M5 -location {4.0 0.0} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location {6.0 0.0} -force_to_die_boundary
 
-set_io_pin_constraint -region "left:$half_h-$die_h"  -pin_names [get_ports req0_*]
-set_io_pin_constraint -region "left:0-$half_h"       -pin_names [get_ports req1_*]
-set_io_pin_constraint -region "right:$half_h-$die_h" -pin_names [get_ports rsp0_*]
-set_io_pin_constraint -region "right:0-$half_h"      -pin_names [get_ports rsp1_*]
+set_io_pin_constraint -region "left:$north_from-$die_h"  -pin_names [get_ports req0_*]
+set_io_pin_constraint -region "left:0-$south_to"         -pin_names [get_ports req1_*]
+set_io_pin_constraint -region "right:$north_from-$die_h" -pin_names [get_ports rsp0_*]
+set_io_pin_constraint -region "right:0-$south_to"        -pin_names [get_ports rsp1_*]
 set_io_pin_constraint -region "top:*"                -pin_names [get_ports fill_*]
 set_io_pin_constraint -region "bottom:12-$die_w" \
     -pin_names [get_ports {cpl* pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode}]
@@ -209,14 +214,17 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps are sized by the local current. The macro columns draw two
-# thirds of the power, so M5 over them is 91% metal. The west and east
-# regions hold most of the logic and get 62%, and the channels, whose
-# vertical tracks carry the read data, get 52%. M7 is denser over the
-# bank span (36% of its tracks) than over the side regions (23%), for
-# 28% in all. Each band centres its own straps, and bands keep 0.1 um
-# off the macro edges, so that no strap lies on the tips of the macros'
-# M4 supply stripes, where no via fits.
+# Straps are sized by the local current. The macro columns draw four
+# fifths of the power, so M5 over them is 91% metal. The west and east
+# regions get 62%, and the channels, whose vertical tracks carry the
+# read data, get 52%. M7 is given as a count of strap pairs per region,
+# so that a small change of a band's width cannot add a strap past the
+# 30% limit. The counts give 29% of the tracks: 40% over the bank span,
+# where the worst drop sits at the middle data macro of bank 0, 15% over
+# the west region, and one pair over the east region, which draws under
+# 1% of the power. Each band centres its own straps, and bands keep
+# 0.1 um off the macro edges, so that no strap lies on the tips of the
+# macros' M4 supply stripes, where no via fits.
 set core     [$block getCoreArea]
 set core_x0  [um [$core xMin]]
 set core_x1  [um [$core xMax]]
@@ -239,9 +247,9 @@ foreach column $columns next [lrange $columns 1 end] {
     }
 }
 lappend bands [list [expr {[lindex $columns end 1] + $clearance}] $core_x1 side]
-set span [list [list $core_x0 [lindex $columns 0 0] side] \
+set span [list [list $core_x0 [lindex $columns 0 0] west] \
                [list [lindex $columns 0 0] [lindex $columns end 1] span] \
-               [list [lindex $columns end 1] $core_x1 side]]
+               [list [lindex $columns end 1] $core_x1 east]]
 
 proc band_straps {layer width pitch x0 x1 args} {
     set count [expr {int(($x1 - $x0) / $pitch)}]
@@ -258,10 +266,11 @@ foreach band $bands {
     band_straps M5 [dict get $m5_width $kind] [dict get $m5_pitch $kind] $x0 $x1
 }
 
-set m7_pitch {span 3.36 side 5.40}
+set m7_pairs {west 6 span 41 east 1}
 foreach band $span {
     lassign $band x0 x1 kind
-    band_straps M7 0.544 [dict get $m7_pitch $kind] $x0 $x1 -extend_to_boundary
+    set pitch [expr {floor(1e3 * ($x1 - $x0) / [dict get $m7_pairs $kind]) / 1e3}]
+    band_straps M7 0.544 $pitch $x0 $x1 -extend_to_boundary
 }
 
 # M6 joins M5 to M7, at about 11.5% of its tracks. The current enters at the

@@ -100,6 +100,15 @@ set report_dir    $flow_dir/reports
 # ------------------------------------------------------------------
 # Session set-up shared by the stages
 # ------------------------------------------------------------------
+# A stage may hand one step to a hook of the router in use, kept with
+# the tool's other files; it returns 1 when a hook ran.
+proc stage_hook {step} {
+    set hook tools/hooks/$step.tcl
+    if {![file exists $hook]} { return 0 }
+    uplevel #0 [list source $hook]
+    return 1
+}
+
 proc load_kit {corner} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
