@@ -1,0 +1,25 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of the block's runs
+.. ------------------------------------------------------------------
+
+===============
+Rhea-ATU runs
+===============
+
+Each row is one run of the flow from the commit named. WNS and TNS are
+setup at SS in the functional mode, hold is the worst hold slack at FF,
+overflow is the global-route overflow in edges, DRC the router's marker
+count, and area the synthesized cell area. All runs used
+MISS_QUEUE_DEPTH 16.
+
+=====  =======  ===============  ========  ========  =========  ========  =====  ==========
+Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  =======  ===============  ========  ========  =========  ========  =====  ==========
+1      3cf641a  placement        +2.4      0         \-         173       \-     15,211
+2      fc78e9d  placement        +8.5      0         \-         548       \-     15,211
+3      fc78e9d  routed, final    +5.6      0         +3.8       \-        0      15,211
+=====  =======  ===============  ========  ========  =========  ========  =====  ==========
+
+The records of the runs that decided something are
+``2026-12-22-trial-placement.rst`` (runs 1 and 2) and
+``2026-12-22-first-route.rst`` (run 3).
