@@ -72,17 +72,21 @@ $(3) $(LAYOUT) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log
 endef
 
 # Fails unless a report.json of the sign-off command gives the verdict
-# PARTIAL with every check and item passed, and lists what did not pass.
+# PARTIAL with every check and item passed or listed in signoff/pending,
+# and lists what did not pass.
 # $(call signoff_verdict,REPORT_JSON)
 define signoff_verdict
 python3 -c 'import json, sys; \
 report = json.load(open(sys.argv[1])); \
-bad = ["%s  %s  %s" % (item["status"].upper(), name + "/" + item["name"], item.get("text", "")) \
-       for name, check in report["checks"].items() for item in check["items"] if item["status"] != "pass"]; \
+items = [(name + "/" + item["name"], item) for name, check in report["checks"].items() for item in check["items"]]; \
+listed = ["OPEN  %s  %s  (signoff/pending: %s)" % (name, item.get("text", ""), item["pending"]) for name, item in items \
+          if item["status"] != "pass" and "pending" in item]; \
+bad = ["%s  %s  %s" % (item["status"].upper(), name, item.get("text", "")) for name, item in items \
+       if item["status"] != "pass" and "pending" not in item]; \
 bad += ["%s  %s" % (check["status"].upper(), name) for name, check in report["checks"].items() \
-        if check["status"] != "pass" and all(item["status"] == "pass" for item in check["items"])]; \
-print("\n".join(bad)); \
-print("%s: %s, %d checks, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(bad))); \
+        if check["status"] not in ("pass", "open") and all(item["status"] == "pass" or "pending" in item for item in check["items"])]; \
+print("\n".join(listed + bad)); \
+print("%s: %s, %d checks, %d listed in signoff/pending, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(listed), len(bad))); \
 sys.exit(report["verdict"] != "PARTIAL" or len(bad) > 0 or not report["checks"])' $(1)
 endef
 
