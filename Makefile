@@ -6,7 +6,7 @@ include $(wildcard tools/*.mk)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all test kit kit-check synth floorplan place ci-flow picture equiv early function \
+.PHONY: all test kit kit-check synth floorplan place ci-flow picture equiv equiv-routed early function \
         cts route final views signoff clean FORCE
 
 # ------------------------------------------------------------------
@@ -48,7 +48,7 @@ SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
 
 export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
 
-all: place
+all: views
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -72,9 +72,10 @@ $(3) $(LAYOUT) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log
 endef
 
 # Fails unless a report.json of the sign-off command gives the verdict
-# PARTIAL with every check and item passed or listed in signoff/pending,
-# and lists what did not pass.
-# $(call signoff_verdict,REPORT_JSON)
+# VERDICTS (PARTIAL for a run with --only or --early) with every check
+# and item passed or listed in signoff/pending, and lists what did not
+# pass.
+# $(call signoff_verdict,REPORT_JSON,VERDICTS)
 define signoff_verdict
 python3 -c 'import json, sys; \
 report = json.load(open(sys.argv[1])); \
@@ -87,7 +88,7 @@ bad += ["%s  %s" % (check["status"].upper(), name) for name, check in report["ch
         if check["status"] not in ("pass", "open") and all(item["status"] == "pass" or "pending" in item for item in check["items"])]; \
 print("\n".join(listed + bad)); \
 print("%s: %s, %d checks, %d listed in signoff/pending, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(listed), len(bad))); \
-sys.exit(report["verdict"] != "PARTIAL" or len(bad) > 0 or not report["checks"])' $(1)
+sys.exit(report["verdict"] not in sys.argv[2].split() or len(bad) > 0 or not report["checks"])' $(1) '$(2)'
 endef
 
 # ------------------------------------------------------------------
@@ -310,10 +311,21 @@ $(EQUIV_DIR)/equiv.txt: $(STAMP_DIR)/equiv
 	    || { tail -30 $(EQUIV_DIR).log; exit 1; }
 	@tail -1 $@
 
+# The routed netlist is proved the same way, against the same RTL.
+equiv-routed: $(EQUIV_DIR)_routed/equiv.txt
+
+$(STAMP_DIR)/equiv_routed: $(FLOW_DIR)/final.v $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(call refresh_stamp,$(SYNTH_VERSION) $(PROVE_VERSION))
+
+$(EQUIV_DIR)_routed/equiv.txt: $(STAMP_DIR)/equiv_routed
+	$(PROVE_RTL) $(DESIGN_JSON) $(FLOW_DIR)/final.v $(SYNTH_DIR)/stages $(EQUIV_DIR)_routed \
+	    > $(EQUIV_DIR)_routed.log 2>&1 || { tail -30 $(EQUIV_DIR)_routed.log; exit 1; }
+	@tail -1 $@
+
 # ------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------
-# The function run checks the lock, design.json, the bench and the
+# The function run checks the lock, design.json, the bench, coverage and the
 # mutants on the RTL. The early run holds the constraints and taps of
 # the CI placement to the limits.
 function: $(SIGNOFF_DIR)/function.verdict
@@ -324,9 +336,9 @@ $(STAMP_DIR)/function: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_FILE
 
 $(SIGNOFF_DIR)/function.verdict: $(STAMP_DIR)/function
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants \
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_DIR)/function 2>&1 | tee $(SIGNOFF_DIR)/function.log
-	@$(call signoff_verdict,$(SIGNOFF_DIR)/function/report.json) > $@ || { cat $@; exit 1; }
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/function/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
 	@cat $@
 
 $(STAMP_DIR)/early: $(PLACED_CI).def $(DESIGN_JSON) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) \
@@ -337,12 +349,23 @@ $(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
 	@mkdir -p $(SIGNOFF_DIR)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_CI).def \
 	    --out $(SIGNOFF_DIR)/early 2>&1 | tee $(SIGNOFF_DIR)/early.log
-	@$(call signoff_verdict,$(SIGNOFF_DIR)/early/report.json) > $@ || { cat $@; exit 1; }
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/early/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
 	@cat $@
 
-# The whole run needs the finished layout and views.
-signoff: final views
-	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole run needs the finished layout, and the project's own checks
+# of the layout and netlist run with it.
+signoff: $(SIGNOFF_DIR)/whole.verdict
+
+$(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
+                    $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
+	$(call refresh_stamp,$(SIGNOFF_VERSION))
+
+$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | final route views scan-shift reset-x equiv-routed
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
+	    2>&1 | tee $(SIGNOFF_DIR)/whole.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/whole/report.json,PASS OPEN) > $@ || { cat $@; exit 1; }
+	@cat $@
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -361,7 +384,162 @@ test:
 include model/murphi/model.mk
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# Every corner's timing model and every mode's SDC is written in a
+# session of its own, because a model written with several corners
+# loaded carries slow-corner figures into the fast one. The SDC sessions
+# read the slow corner's SPEF.
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(addprefix $(VIEW_DIR)/rhea_atu,.lef .v .gds $(VIEW_MODES:%=_%.sdc) \
+                $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef))
+
+views: $(VIEW_DIR)/views_check.txt
+
+$(STAMP_DIR)/views: $(FLOW_DIR)/7_eco.odb flow/9_views.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(VIEW_DIR)/rhea_atu.lef $(VIEW_DIR)/rhea_atu.v &: $(STAMP_DIR)/views
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/9_views.tcl > $(VIEW_DIR)/logs/abstract.log 2>&1 \
+	    || { tail -40 $(VIEW_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEW_DIR)/rhea_atu_%.lib $(VIEW_DIR)/rhea_atu_%.spef: $(STAMP_DIR)/views
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(LAYOUT) flow/9_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 \
+	    || { tail -40 $(VIEW_DIR)/logs/$*.log; exit 1; }
+	@tail -1 $(VIEW_DIR)/logs/$*.log
+
+$(VIEW_DIR)/rhea_atu_%.sdc: $(STAMP_DIR)/views $(VIEW_DIR)/rhea_atu_SS.spef
+	@mkdir -p $(VIEW_DIR)/logs
+	VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* $(LAYOUT) flow/9_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 \
+	    || { tail -40 $(VIEW_DIR)/logs/$*.log; exit 1; }
+
+$(VIEW_DIR)/rhea_atu.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(STAMP_DIR)/views_check: $(VIEW_FILES) checks/views_check.py $(SIGNOFF_FILES) FORCE
+	$(refresh_stamp)
+
+$(VIEW_DIR)/views_check.txt: $(STAMP_DIR)/views_check
+	$(PYTHON_EXE) checks/views_check.py $(VIEW_DIR) $@ > $(VIEW_DIR)/logs/views_check.log 2>&1 \
+	    || { cat $(VIEW_DIR)/logs/views_check.log; exit 1; }
+	@cat $@
+
+.PHONY: clean-views
+clean: clean-views
+clean-views:
+	rm -rf $(VIEW_DIR)
+
+# ------------------------------------------------------------------
+# Scan shift and four-state reset simulation
+# ------------------------------------------------------------------
+# Both benches run on gate netlists from an X start. The kit's cell
+# models are copied into each work folder and made untimed there by
+# checks/gate_cells.py. A report reaches build/reports only on PASS;
+# a failing one stays in its work folder under build/sim.
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+SIM_DIR       := $(BUILD_DIR)/sim
+CHECK_REPORTS := $(BUILD_DIR)/reports
+SRAM_MODELS   := $(wildcard sram/*.sv)
+CELL_MODELS   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SIM_INPUTS     = checks/gate_cells.py checks/verilog_netlist.py tools/sim.mk $(CELL_MODELS) $(SRAM_MODELS)
+SCAN_SEED     ?= 1
+
+.PHONY: scan-shift scan-selftest reset-x reset-selftest
+
+scan-shift: $(CHECK_REPORTS)/scan_shift.txt
+scan-selftest: $(CHECK_REPORTS)/scan_selftest.txt
+reset-x: $(CHECK_REPORTS)/reset_four_state.txt
+reset-selftest: $(CHECK_REPORTS)/reset_selftest.txt
+
+# $(call scan_shift,NETLIST,DIR[,CHAIN_DIR]) traces the chains of NETLIST
+# into DIR and shifts through NETLIST with the chain table of CHAIN_DIR
+# (DIR if not given). A failed trace is judged by the report.
+define scan_shift
+$(PYTHON_EXE) checks/gate_cells.py $(2)/cells $(1)
+-$(PYTHON_EXE) checks/scan_chains.py trace $(1) $(2) > $(2)/trace.log
+$(call netlist_sim,$(2)/scan_shift.log,scan_shift_tb,-f $(2)/cells/cells.f $(SRAM_MODELS) $(1) \
+    +incdir+$(or $(3),$(2)) tests/scan/scan_shift_tb.sv +seed=$(SCAN_SEED))
+endef
+
+# $(call reset_run,NETLIST,DIR,NAME) writes DIR/NAME.log.
+define reset_run
+$(call netlist_sim,$(2)/$(3).log,reset_four_state_tb,-f $(2)/cells/cells.f $(SRAM_MODELS) $(1) \
+    tests/reset/reset_four_state_tb.sv)
+endef
+
+# ---------------------------------------------------------------- scan shift
+$(STAMP_DIR)/scan_shift: $(FINAL_NETLIST) checks/scan_chains.py tests/scan/scan_shift_tb.sv $(SIM_INPUTS) FORCE
+	$(call refresh_stamp,$(SIM_VERSION) $(SCAN_SEED))
+
+$(CHECK_REPORTS)/scan_shift.txt: $(STAMP_DIR)/scan_shift
+	@rm -f $@
+	rm -rf $(SIM_DIR)/scan && mkdir -p $(SIM_DIR)/scan
+	$(call scan_shift,$(FINAL_NETLIST),$(SIM_DIR)/scan)
+	$(PYTHON_EXE) checks/scan_chains.py report $(SIM_DIR)/scan $(SIM_DIR)/scan/scan_shift.log \
+	    $(SIM_DIR)/scan/scan_shift.txt
+	@mkdir -p $(@D) && cp $(SIM_DIR)/scan/scan_shift.txt $@
+
+# Chain 7 is cut inside, and chains 3 and 12 exchange their tails at
+# different depths. Both the trace and the shift run must fail, the
+# run in exactly the chains touched.
+$(STAMP_DIR)/scan_selftest: $(CHECK_REPORTS)/scan_shift.txt checks/netlist_mutant.py FORCE
+	$(refresh_stamp)
+
+$(CHECK_REPORTS)/scan_selftest.txt: $(STAMP_DIR)/scan_selftest
+	@rm -f $@
+	rm -rf $(SIM_DIR)/scan_cut $(SIM_DIR)/scan_swap
+	$(PYTHON_EXE) checks/netlist_mutant.py scan-cut $(FINAL_NETLIST) $(SIM_DIR)/scan/chains.json 7:300 \
+	    $(SIM_DIR)/scan_cut
+	$(call scan_shift,$(SIM_DIR)/scan_cut/netlist.v,$(SIM_DIR)/scan_cut,$(SIM_DIR)/scan)
+	$(PYTHON_EXE) checks/netlist_mutant.py scan-swap $(FINAL_NETLIST) $(SIM_DIR)/scan/chains.json 3:200 12:400 \
+	    $(SIM_DIR)/scan_swap
+	$(call scan_shift,$(SIM_DIR)/scan_swap/netlist.v,$(SIM_DIR)/scan_swap,$(SIM_DIR)/scan)
+	$(PYTHON_EXE) checks/scan_chains.py selftest $(SIM_DIR)/scan_selftest.txt $(SIM_DIR)/scan_cut \
+	    $(SIM_DIR)/scan_swap
+	@cp $(SIM_DIR)/scan_selftest.txt $@
+
+# ---------------------------------------------------------------- four-state reset
+$(STAMP_DIR)/reset_x: $(NETLIST) $(FINAL_NETLIST) checks/reset_four_state.py tests/reset/reset_four_state_tb.sv \
+                      $(SIM_INPUTS) FORCE
+	$(call refresh_stamp,$(SIM_VERSION))
+
+$(CHECK_REPORTS)/reset_four_state.txt: $(STAMP_DIR)/reset_x
+	@rm -f $@
+	rm -rf $(SIM_DIR)/reset && mkdir -p $(SIM_DIR)/reset
+	$(PYTHON_EXE) checks/gate_cells.py $(SIM_DIR)/reset/cells $(NETLIST) $(FINAL_NETLIST)
+	$(call reset_run,$(NETLIST),$(SIM_DIR)/reset,synthesized)
+	$(call reset_run,$(FINAL_NETLIST),$(SIM_DIR)/reset,routed)
+	$(PYTHON_EXE) checks/reset_four_state.py report $(SIM_DIR)/reset/reset_four_state.txt \
+	    synthesized=$(NETLIST):$(SIM_DIR)/reset/synthesized.log routed=$(FINAL_NETLIST):$(SIM_DIR)/reset/routed.log
+	@mkdir -p $(@D) && cp $(SIM_DIR)/reset/reset_four_state.txt $@
+
+# The register behind rsp0_valid is cut off from its next state, which
+# must show as X on rsp0_valid once reset is released.
+$(STAMP_DIR)/reset_selftest: $(CHECK_REPORTS)/reset_four_state.txt checks/netlist_mutant.py FORCE
+	$(refresh_stamp)
+
+$(CHECK_REPORTS)/reset_selftest.txt: $(STAMP_DIR)/reset_selftest
+	@rm -f $@
+	rm -rf $(SIM_DIR)/reset_keep
+	$(PYTHON_EXE) checks/netlist_mutant.py keep-start $(FINAL_NETLIST) rsp0_valid $(SIM_DIR)/reset_keep
+	$(PYTHON_EXE) checks/gate_cells.py $(SIM_DIR)/reset_keep/cells $(SIM_DIR)/reset_keep/netlist.v
+	$(call reset_run,$(SIM_DIR)/reset_keep/netlist.v,$(SIM_DIR)/reset_keep,reset_four_state)
+	$(PYTHON_EXE) checks/reset_four_state.py selftest $(SIM_DIR)/reset_selftest.txt $(SIM_DIR)/reset_keep
+	@cp $(SIM_DIR)/reset_selftest.txt $@
+
+.PHONY: clean-sim
+clean: clean-sim
+clean-sim:
+	rm -rf $(SIM_DIR) $(addprefix $(CHECK_REPORTS)/,scan_shift.txt scan_selftest.txt reset_four_state.txt \
+	    reset_selftest.txt)
+
+# ------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(EQUIV_DIR).log $(SIGNOFF_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(EQUIV_DIR).log $(EQUIV_DIR)_routed $(EQUIV_DIR)_routed.log $(SIGNOFF_DIR) $(STAMP_DIR)
