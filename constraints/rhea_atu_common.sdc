@@ -58,7 +58,7 @@ set fill_outputs [get_ports {
 set completion_inputs  [get_ports {cpl0_valid cpl0_epoch[*] cpl1_valid cpl1_epoch[*]}]
 set completion_outputs [get_ports {cpl0_ready cpl1_ready}]
 
-set apb_inputs  [get_ports {presetn paddr[*] psel penable pwrite pwdata[*]}]
+set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
 # Chains 0 to 14 shift on clk and chain 15 on pclk

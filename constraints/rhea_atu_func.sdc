@@ -89,3 +89,15 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
 # Release is synchronized, so removal is not checked from the port
 set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------------------------------------------
+# Reset (pclk)
+# ------------------------------------------------------------------
+
+# presetn is asserted at any time, as rst_n is, and released through the
+# u_rst_pclk synchronizer.
+set_input_delay -clock pclk 0 [get_ports presetn]
+# The assertion must reach both synchronizer stages within one pclk period
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+# Release is synchronized, so removal is not checked from the port
+set_false_path -hold -from [get_ports presetn]

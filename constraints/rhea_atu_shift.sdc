@@ -34,7 +34,7 @@ set_output_delay {*}$clk_arrival -min 0    $clk_outputs
 # pclk ports
 # ------------------------------------------------------------------
 
-set pclk_inputs  [concat $apb_inputs $scan_pclk_inputs]
+set pclk_inputs  [concat $apb_inputs $scan_pclk_inputs [get_ports presetn]]
 set pclk_outputs [concat $apb_outputs $scan_pclk_outputs]
 
 set_input_delay  {*}$pclk_arrival -max 4000 $pclk_inputs

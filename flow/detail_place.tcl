@@ -7,6 +7,15 @@ load_stage SS $flow_dir/3_global_place.odb
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Every data port gets a buffer of its own beside the pin, so that the
+# neighbor sees one known load or driver. The clocks take their trees,
+# and the test controls, which case analysis holds, get their buffers in
+# the repair below.
+buffer_ports -inputs -outputs
+
+# ------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------
 # scan_en is held by case analysis in the functional mode, so plain

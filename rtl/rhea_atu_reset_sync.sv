@@ -29,6 +29,29 @@ module rhea_atu_reset_sync (
   end
 
   // ---------------------------------------------------------------- test bypass
-  assign reset = test_mode ? ~reset_n_in : reset_retimed;
+  // The bypass is built from kit cells so that the reset port stays behind
+  // an AND gate that test_mode closes. Synthesis otherwise maps the select
+  // with a consensus term, through which the raw reset reaches every
+  // register even while test_mode is held low.
+  logic reset_direct;
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_reset_invert (
+    .A (reset_n_in),
+    .Y (reset_direct)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_direct),
+    .B1 (test_mode_n),
+    .B2 (reset_retimed),
+    .Y  (reset)
+  );
 
 endmodule
