@@ -131,21 +131,34 @@ the inversion of each chain are read from the netlist.
 8 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout, under build/. The
-views are as follows.
+``make views`` builds every view from a clean checkout, under
+build/views/. Each corner's Liberty and SPEF is written in a session of
+its own, and the Liberty is written without the driving cells of the
+block's own constraints, so that a top-level design sees the block's
+real clock-to-output at every corner. The views are as follows.
 
 ================  ===========================================================
 View              Contents
 ================  ===========================================================
 GDS               The merged layout, with no shape above M7
 LEF               Outline, pins, power pins on M7, obstructions on M1 to M7
-Liberty           Timing and power of the block at SS, TT and FF
-Netlist           Verilog of the routed block, scan chains included
-SPEF              Extracted parasitics at the slow and fast RC corners
+Liberty           Timing of the block at SS, TT and FF (func mode)
+Netlist           Verilog of the routed block, scan chains included,
+                  without fill and tap cells
+SPEF              Extracted parasitics for SS, TT and FF
 SDC               Constraints for the modes ``func`` and ``shift``
 Kit derivation    The script that writes the seven-layer technology LEF,
                   layer map and RC tables from the installed ASAP7 kit
 ================  ===========================================================
+
+The derived kit holds one set of RC rules, so the three SPEF files come
+from the same extraction and differ only in rounding. The Liberty leaves
+out the exceptions that the block's constraints write with ``-to`` (the
+handshake bounds between clk and pclk), so its arcs on those paths are
+tighter than the block. A check of the views confirms that every file
+exists, that the LEF and every Liberty hold every port of the netlist,
+and that the clock-to-output and minimum period fall from SS to TT to FF
+on every arc.
 
 9 SRAM models
 =============
