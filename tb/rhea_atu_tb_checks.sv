@@ -95,7 +95,10 @@ module rhea_atu_tb_checks (
     rst_n_before = rst_n;
     if (!rst_n) fall_edges++;
     else rise_edges++;
-    if (!rst_n && fall_edges > RESET_EDGES) main_acted = 1'b1;
+    if (!rst_n && fall_edges > RESET_EDGES) begin
+      main_acted       = 1'b1;
+      main_reset_acted = 1'b1;
+    end
     if (main_acted && rst_n && !up && readies != 5'd0) begin
       if (rise_edges <= CLEAR_CYCLES) model.fail($sformatf("ready rose %0d edges after rst_n rose, before the tag clear", rise_edges));
       if (readies != 5'h1f) model.fail($sformatf("readies %05b did not rise together after the tag clear", readies));

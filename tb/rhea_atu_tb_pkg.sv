@@ -52,4 +52,8 @@ package rhea_atu_tb_pkg;
   // Tag clear after the main reset, in cycles
   localparam int CLEAR_CYCLES = 256;
 
+  // Set once the first main reset has reached the ports. Outputs before
+  // that come from the power-up state and are not judged.
+  bit main_reset_acted = 1'b0;
+
 endpackage

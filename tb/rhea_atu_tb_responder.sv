@@ -34,7 +34,7 @@ module rhea_atu_tb_responder #(
 
   always @(posedge clk) begin
     answer_t answer;
-    if (valid && ready) begin
+    if (valid && ready && main_reset_acted) begin
       answer.status = status;
       answer.node   = node;
       answer.route  = route;
