@@ -1,0 +1,17 @@
+name,figure,value
+rhea_atu,bench_hit_latency_cycles,9
+rhea_atu,bench_miss_rate,0.0245
+rhea_atu,bench_translations_per_cycle,1.765
+rhea_atu,cell_area_um2,8974.51
+rhea_atu,core_area_um2,29827
+rhea_atu,die_area_um2,30581
+rhea_atu,excepted_endpoints,328
+rhea_atu,exceptions,12
+rhea_atu,hold_slack_ns,0.006198
+rhea_atu,max_delays_ns,10.941
+rhea_atu,period_ns,0.941
+rhea_atu,power_mw,76.5438
+rhea_atu,setup_slack_ns,0.028353
+rhea_atu,synth_cells,45072
+rhea_atu,timed_endpoints,43274
+rhea_atu,wire_length_um,571806

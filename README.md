@@ -11,39 +11,55 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout](doc/images/rhea_atu_layout.png)
 
-The block is **not signed off**: the whole sign-off run has not been
-made yet, and the items in `signoff/pending` are open.
+The block is **not signed off**. The whole sign-off run on the routed
+layout gives SIGNOFF OPEN: every check passes except mutants (25 of 30
+caught, 26 needed), which is listed in `signoff/pending`.
+
+The RTL is frozen at commit 38c89fd. From there on, an RTL change needs
+a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` at commit fc78e9d, except the two
-bench figures, which come from `make function` on the same RTL.
+Figures come from run 5 in `runs/` (the whole sign-off run at commit
+319de0f, layout rebuilt from an empty build folder), unless another run
+is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Translations per cycle (workload) | >= 1.4 | 1.785 | bench, workload run |
-| Conflict-free hit latency | <= 10 cycles | 9 | bench, latency run |
-| Setup WNS, func, SS (routed, estimate) | >= 0 | +5.6 ps | runs 3 |
-| Hold WNS, FF (routed) | >= 0 | +3.8 ps | runs 3 |
-| Clock insertion, SS | <= 350 ps | 318 ps | runs 3 |
-| Clock skew, SS | <= 80 ps | 62.8 ps | runs 3 |
-| Static IR at placement (VDD / VSS) | <= 2.5 % (3 % at sign-off) | 2.42 / 2.40 % | runs 2 |
-| M7 / M6 grid track share | <= 30 / 12 % | 29.22 / 11.48 % | runs 2 |
-| SLVT share of cells | <= 28 % | 15.3 % | runs 3 |
-| Router DRC markers | 0 | 0 | runs 3 |
-| M8, M9, V7, V8 shapes in GDS | none | none | runs 3 |
-| Starting utilization | 52 % | 52.0 % | runs 2 |
-| Placed instances (taps aside) | about 50,000 | 49,172 | runs 2 |
+| Translations per cycle (workload) | >= 1.4 | 1.765 (miss rate 2.45 %) | 5, bench |
+| Conflict-free hit latency | <= 10 cycles | 9 | 5, bench |
+| Setup WNS func, SS / TT / FF | >= 0 | +28.4 / +147.8 / +204.9 ps | 5 |
+| Hold WNS func, SS / TT / FF | >= 0 | +20.3 / +13.1 / +6.2 ps | 5 |
+| Setup WNS shift, SS / TT / FF | >= 0 | +707.9 / +782.5 / +825.3 ps | 5 |
+| Hold WNS shift, SS / TT / FF | >= 0 | +20.3 / +13.1 / +6.2 ps | 5 |
+| TNS, every mode and corner | 0 | 0 | 5 |
+| Clock insertion, SS (own check) | <= 350 ps | 265.2 to 318.7 ps | 5, `make route` |
+| Clock skew, SS / TT / FF (own check) | <= 80 ps | 53.5 / 41.7 / 36.3 ps | 5, `make route` |
+| Static IR, VDD / VSS | <= 3 % | 1.76 / 1.80 % | 5 |
+| Static IR at placement, VDD / VSS | <= 2.5 % | 2.41 / 2.39 % | 5, `make place` |
+| Power, workload at TT | estimate | 76.5 mW | 5 |
+| M7 / M6 grid track share | <= 30 / 12 % | 29.18 / 11.50 % | 5, `make floorplan` |
+| SLVT share of cells (routed) | <= 28 % | 19.6 % | 5, `make final` |
+| DRC, LVS, routing, antenna | clean | clean (deck on 64 of 320 windows) | 5 |
+| M8, M9, V7, V8 shapes in GDS | none | none | 5, `make final` |
+| Lines / branches covered | >= 90 % | 96.8 / 96.1 % | 5 |
+| Mutants, all / control | >= 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | 5 (open) |
+| Scan shift, 16 chains | all pass | pass (675 to 676 on clk, 89 on pclk) | `make scan-shift` at 319de0f |
+| Control outputs after reset, four-state | never X | none X | `make reset-x` at 319de0f |
+| Routed netlist equal to RTL | proved | proved (11 s) | `make equiv-routed` at 319de0f |
+| Placed instances (taps aside) | about 50,000 | 49,172 | 2 |
 
-Die 191.376 x 159.840 um, core 189.216 x 157.680 um. Figures that rest
-on the typical-only SRAM Liberty are estimates.
+Die 191.646 x 159.570 um, core 189.486 x 157.410 um, starting
+utilization 52 % of the core for cells and macros (58.8 % by sign-off's
+count). Figures that rest on the typical-only SRAM Liberty are
+estimates: paths through a macro, power and IR drop.
 
 ## Open
 
-- The whole `signoff run` on the routed layout has not been made.
-- Mutants: 23 of 30 caught (26 needed), see `signoff/pending`.
-- The scan shift simulation, the four-state reset simulation, the
-  hand-off views and equivalence of the routed netlist are not built.
+- Mutants: 25 of 30 caught over all modules (26 needed); survivors are
+  listed in `signoff/pending` and need better tests.
+- The slow and fast corners share one set of RC rules, because the kit
+  gives one.
 
 ## Use
 
@@ -52,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It checks the kit derivation, runs `signoff run signoff/rhea_atu.toml
---only lock,design,bench,mutants`, the flow through global placement
+--only lock,design,bench,coverage,mutants`, the flow through global placement
 with the floorplan and scan checks, equivalence of that netlist to the
 RTL, and `signoff run --early` on the placed DEF. `make place`, `make
 final` and `make route` take the design further; `make model` runs the
