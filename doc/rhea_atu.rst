@@ -341,8 +341,8 @@ Utilization at that outline                                52.4%
 Macro share of the core                                    30.3%
 =========================================================  ================
 
-The outline (planned; replaced by the first placed run) is frozen at
-RTL freeze. The miss-queue depth moves the cell area most, by
+The outline is frozen with the RTL at commit 38c89fd, at a die of
+191.646 x 159.570 um and a core of 189.486 x 157.410 um. The miss-queue depth moves the cell area most, by
 about 375 cells (45 um2) an entry. Over the allowed 8 to 24 entries the
 utilization at the frozen outline lies between 51% and 54%. The long
 sides face north and south, so that the grid feeds on those edges are as
@@ -529,7 +529,10 @@ Total                                                                  88
 The macro Liberty charges 1.345 pJ on each clock edge, two a cycle. The
 sign-off power adds the specified macro power to it. The rail current
 is 88 mW / 0.7 V = 126 mA. All three parts are estimates, and the first
-two rest on the typical-only macro Liberty.
+two rest on the typical-only macro Liberty. The sign-off power of the routed
+layout with the workload's activity (run 5 of the run table) is
+76.5 mW at TT, 57.9 mW of it in the macros, so the estimate above holds
+about 15% of margin.
 
 8.3 Sheet resistance
 --------------------
@@ -561,8 +564,11 @@ Response region  158.9 to 183  9.5   0.40   1.77      12%        1.72  1.8%
 Sheet resistances are in ohm/sq, and the drop is that of the mesh at
 the span's center.
 
-The drops in the table (planned; replaced by the first placed run)
-rest on the estimates of section 8.2. The bank span carries the macros'
+The drops in the table are the plan's and rest on the estimates of
+section 8.2. The static analysis at placement (run 5, ``make place``)
+reads 2.41% on VDD and 2.39% on VSS, and the sign-off analysis of the
+routed layout (run 5) reads 1.76% and 1.80%, both worst under bank 1's
+data macros at x = 157 um. The bank span carries the macros'
 58 mW and the channels' 4.2 mW (the 7,000 bank cells at 0.6 uW each),
 or 62 mW and 89 mA. The logic spans
 carry their own cells and a proportional share of the clock and repair
@@ -656,27 +662,26 @@ with the locked limits, and by the project's own scripts for the
 targets that it does not measure. The targets and their planned figures
 are as follows.
 
-============================  ============  ==================  ====================================
-Target                        Limit         Planned             Measured by
-============================  ============  ==================  ====================================
-Setup slack, SS with OCV      >= 0          planned; replaced   sign-off slack, both modes
-                                            by the first
-                                            placed run
-Hold slack, SS and FF         >= 0          planned; replaced   sign-off slack, both modes
-                                            by the first
-                                            placed run
-Hit latency                   <= 10 cycles  9 cycles            bench figure hit_latency_cycles
-Throughput                    >= 1.4        about 1.7           bench figure translations_per_cycle
-Insertion delay               <= 350 ps     300 ps              own script, after the tree
-Skew                          <= 80 ps      60 ps               own script, after the tree
-Static IR drop, each rail     <= 3%         <= 2.5% at          own run at placement, sign-off ir
-                                            placement
-M7 track share                <= 30%        29%                 own script
-M6 track share                <= 12%        10%                 own script
-SLVT share of cells           <= 28%        < 25%               own script
-Utilization                   52% start     52.4%               own script, floorplan check
-Shapes above M7 in the GDS    none          none                own script
-============================  ============  ==================  ====================================
+============================  ============  ==========  ==================  ===================================
+Target                        Limit         Planned     Run 5               Measured by
+============================  ============  ==========  ==================  ===================================
+Setup slack, func             >= 0          >= 0        +28.4 ps (SS)       sign-off slack, both modes
+Hold slack, func              >= 0          >= 0        +6.2 ps (FF)        sign-off slack, both modes
+Hit latency                   <= 10 cycles  9 cycles    9 cycles            bench figure hit_latency_cycles
+Throughput                    >= 1.4        about 1.7   1.765               bench figure translations_per_cycle
+Insertion delay               <= 350 ps     300 ps      318.7 ps (SS)       own script, after the tree
+Skew                          <= 80 ps      60 ps       53.5 ps (SS)        own script, after the tree
+Static IR drop, each rail     <= 3%         <= 2.5% at  2.41% placed,       own run at placement, sign-off ir
+                                            placement   1.80% routed
+M7 track share                <= 30%        29%         29.18%              own script
+M6 track share                <= 12%        10%         11.50%              own script
+SLVT share of cells           <= 28%        < 25%       19.6%               own script
+Utilization                   52% start     52.4%       52%                 own script, floorplan check
+Shapes above M7 in the GDS    none          none        none                own script
+============================  ============  ==========  ==================  ===================================
+
+Run 5 of the run table is the whole sign-off run at commit 319de0f,
+with the flow's own scripts run on the same layout.
 
 The project's own scripts also run a scan shift simulation through every
 chain, a four-state simulation of the reset in which no control output
@@ -685,9 +690,13 @@ one only by the removed layers. The block is one flat level, so there is
 no hierarchy to time flat. The two protocol models, one of the messages
 and one of the pipeline, run outside CI with ``make model``.
 
-CI runs the sign-off groups lock, design and bench, the flow through
-global placement with an equivalence proof of its last netlist against
+CI runs the sign-off groups lock, design, bench, coverage and mutants,
+the flow through global placement with an equivalence proof of its last netlist against
 the RTL, the sign-off early check on the placed design and the floorplan
 check. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs every check. Figures that rest on the typical-only macro
 Liberty are estimates (section 4.3).
+
+The RTL is frozen at commit 38c89fd. A later RTL change needs a reason
+from a sign-off report, a review or a failing test, and is recorded in
+the run records.

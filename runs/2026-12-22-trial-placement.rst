@@ -16,6 +16,13 @@ The first synthesis at MISS_QUEUE_DEPTH 16 (``make synth``, commit
 cells in a trial mapping, so depth 24 would give about 54,000 and depth
 8 about 44,600. Depth 16 comes nearest the planned 50,000 and is kept.
 
+The port buffers and the kit-cell reset bypass of commit 38c89fd added
+about 1,500 instances, so the choice was measured again with ``make
+place`` on that commit. Depth 16 gave 50,741 instances after detailed
+placement, taps aside, and depth 15 gave 49,214 (43,789 synthesized
+cells). Depth 16 is still nearest the planned 50,000 (741 over, against
+786 under) and is kept.
+
 2 IR at placement
 =================
 
