@@ -360,7 +360,8 @@ $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DES
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
 	$(call refresh_stamp,$(SIGNOFF_VERSION))
 
-$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | final route views scan-shift reset-x equiv-routed
+$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place final route views scan-shift scan-selftest reset-x \
+                                              reset-selftest equiv-routed
 	@mkdir -p $(SIGNOFF_DIR)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
 	    2>&1 | tee $(SIGNOFF_DIR)/whole.log
