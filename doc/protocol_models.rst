@@ -46,15 +46,16 @@ the target fail. The check runs outside CI. The generated C, the verifier, its l
 counterexample trace, and a pass file with the state count are written
 to ``build/model/``.
 
-The last run gave the figures below, on a machine shared with other
-work.
+``make model`` at commit 4799630 (the models are unchanged since they
+were added) gave the figures below, on 4 cores of a machine shared with
+other work.
 
 ==========  =========  ==========  ===========  ========
 Model       Start      States      Rules fired  Time (s)
             states
 ==========  =========  ==========  ===========  ========
-messages    3          1,409,189   5,532,621    35
-pipeline    3          701,613     1,610,457    121
+messages    3          1,409,189   5,532,621    29
+pipeline    3          701,613     1,610,457    87
 ==========  =========  ==========  ===========  ========
 
 Most of the pipeline time is spent in the liveness pass that follows the
