@@ -219,7 +219,8 @@ follows.
        the bank span, channels included. Global routing at placement
        checks that the channels still route. Static IR at placement must
        read 2.5% or less (block specification, section 8).
-     - IR analysis at placement. Sign-off ir.
+     - IR analysis at placement (2.41% VDD, 2.39% VSS in run 5). Sign-off
+       ir on the routed layout (1.76% VDD, 1.80% VSS in run 5).
 
 4 Found sound
 =============
