@@ -119,8 +119,10 @@ migration installs and scrub write-backs. A lookup that reads a set
 with a write to it in flight is resolved by the engine's hazard check.
 
 The scrubber reads one set in every cycle in which a bank is idle, in
-set order, and forces a read every SCRUB_INTERVAL cycles (1,024 after
-reset). It writes corrected words back and invalidates ways that it
+set order, and forces a read so that no more than SCRUB_INTERVAL
+cycles (1,024 after reset) pass without one. The force is raised one
+cycle early, so under constant traffic the forced reads come every
+SCRUB_INTERVAL - 1 cycles. It writes corrected words back and invalidates ways that it
 cannot correct. It is there because latent upsets accumulate in memory
 elements that are written and then not read for a long time, as shown in
 the thesis "Nueva metodología para el endurecimiento óptimo de sistemas

@@ -222,6 +222,17 @@ package rhea_atu_model_pkg;
     int             latency_measured;
     bit             ready_always [2];
 
+    // first request of each port, accepted from slow_from on, whose
+    // response took at least HIT_LATENCY + 1, + 2 and + 3 cycles
+    int             slow_from;
+    int             slow_accept [2][1:3];
+
+    // earliest request of each port, accepted from epoch_from on, whose
+    // status-0 response carries epoch_watch
+    int             epoch_from;
+    logic [1:0]     epoch_watch;
+    int             epoch_accept [2];
+
     // traffic profile for streaming requesters
     key_t           pool [$];
     key_t           pool_port0 [$];
@@ -248,6 +259,9 @@ package rhea_atu_model_pkg;
       last_progress               = 0;
       latency_max                 = 0;
       latency_measured            = 0;
+      slow_from                   = NEVER;
+      epoch_from                  = NEVER;
+      epoch_watch                 = '0;
       bounds_percent              = 0;
       foreach (job_committed[job]) job_committed[job] = '0;
       for (int epoch = 0; epoch < 4; epoch++) begin
@@ -259,6 +273,8 @@ package rhea_atu_model_pkg;
         accepted_count[port] = 0;
         response_count[port] = 0;
         ready_always[port]   = 1'b1;
+        slow_accept[port]    = '{-1, -1, -1};
+        epoch_accept[port]   = NEVER;
       end
     endfunction
 
@@ -605,8 +621,18 @@ package rhea_atu_model_pkg;
         owed[got.epoch]++;
       end
 
+      latency = now - record.accept_time;
+      for (int extra = 1; extra <= 3; extra++) begin
+        if (record.accept_time >= slow_from && latency >= HIT_LATENCY + extra && slow_accept[port][extra] < 0) begin
+          slow_accept[port][extra] = record.accept_time;
+        end
+      end
+      if (record.accept_time >= epoch_from && got.status == STATUS_OK && got.epoch == epoch_watch
+          && record.accept_time < epoch_accept[port]) begin
+        epoch_accept[port] = record.accept_time;
+      end
+
       if (record.measure) begin
-        latency = now - record.accept_time;
         if (latency == HIT_LATENCY || (ready_always[port] && !transfer_tag.exists((record.accept_time + HIT_LATENCY) * 2 + port))) begin
           latency_measured++;
           if (latency > latency_max) latency_max = latency;

@@ -355,11 +355,16 @@ module rhea_atu_tb;
   endtask
 
   // ---------------------------------------------------------------- migration and invalidation
-  task automatic migrate_start(input key_t key, input mapping_t mapping, output mapping_version version);
-    bit error;
+  task automatic migrate_registers(input key_t key, input mapping_t mapping);
     reg_write(REG_MIGRATE_KEY, {6'd0, key});
     reg_write(REG_MIGRATE_MAP, {7'd0, mapping.size, mapping.route, mapping.node});
     reg_write(REG_MIGRATE_BASE, mapping.base);
+  endtask
+
+  task automatic migrate_start(input key_t key, input mapping_t mapping, output mapping_version version,
+                               input bit registers_written = 1'b0);
+    bit error;
+    if (!registers_written) migrate_registers(key, mapping);
     model.migration_start_begin();
     u_apb.write(REG_MIGRATE_CONTROL, 32'h1, error);
     if (error) begin
@@ -668,16 +673,52 @@ module rhea_atu_tb;
     // the run stays in epoch 0, so epoch 3 counts zero
     u_cpl.inject(2'd3);
     cycles(1400);
+    streams(1'b0);
+    drain();
+    test_release_edge();
     finish_test(1'b0);
     if (model.status_count[1] == 0 || model.status_count[2] == 0 || model.status_count[3] == 0) begin
       model.fail("the run gave no status 1, 2 or 3 response");
     end
   endtask
 
+  // A second request of a missing key is accepted at each offset from -6
+  // to +10 cycles of the fill transfer of the first, so that in one of
+  // them its miss meets the edge at which the install releases the
+  // miss-queue entry. Linked there, it would wait on a free entry.
+  task automatic test_release_edge();
+    key_t key;
+    u_walker.delay_min = 1;
+    u_walker.delay_max = 1;
+    for (int offset = -6; offset <= 10; offset++) begin
+      key = fresh_key();
+      u_walker.hold(key, 1'b1);
+      send(offset & 1, key);
+      wait_walks(key, 1);
+      cycles(4);
+
+      // fill and second request, both two edges after their negedge
+      @(negedge clk);
+      if (offset < 0) begin
+        send(1 - (offset & 1), key);
+        repeat (-offset) @(negedge clk);
+        u_walker.hold(key, 1'b0);
+      end else begin
+        u_walker.hold(key, 1'b0);
+        repeat (offset) @(negedge clk);
+        send(1 - (offset & 1), key);
+      end
+      drain(400);
+    end
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 24;
+  endtask
+
   // ---------------------------------------------------------------- cold start with held fills
   task automatic test_cold();
     key_t keys [$];
     int   walks_before;
+    int   accepted_before [2];
     setup_jobs();
     for (int index = 0; index < 12; index++) model.pool.push_back(fresh_key());
     streams(1'b1, 30);
@@ -694,10 +735,20 @@ module rhea_atu_tb;
     u_walker.delay_max        = 1000;
     u_walker.outstanding_peak = 0;
     walks_before              = model.walk_count;
+    accepted_before[0]        = u_req0.accepted_total;
+    accepted_before[1]        = u_req1.accepted_total;
     for (int index = 0; index < 32; index++) keys.push_back(fresh_key());
     @(negedge clk);
     foreach (keys[index]) send(index / 16, keys[index]);
-    cycles(900);
+
+    // all 16 request-table entries of each port hold a request
+    cycles(60);
+    if (u_req0.accepted_total - accepted_before[0] != 16 || u_req1.accepted_total - accepted_before[1] != 16) begin
+      model.fail($sformatf("ports held %0d and %0d requests with every fill held back, expected 16 each",
+                           u_req0.accepted_total - accepted_before[0], u_req1.accepted_total - accepted_before[1]));
+    end
+    if (req0_ready || req1_ready) model.fail("a request ready stayed high with 16 requests held on its port");
+    cycles(840);
     if (u_walker.outstanding_peak != MISS_QUEUE_DEPTH) begin
       model.fail($sformatf("%0d walks out at the peak, expected a full miss queue of %0d", u_walker.outstanding_peak, MISS_QUEUE_DEPTH));
     end
@@ -778,7 +829,228 @@ module rhea_atu_tb;
     end
     read_status(status);
     if (status[9:8] != 2'd2) model.fail($sformatf("epoch %0d after six migrations", status[9:8]));
+    streams(1'b0);
+    drain();
+    test_start_edge();
+    test_migration_in_sweep();
+    test_stale_install(1'b0);
+    test_stale_install(1'b1);
     finish_test(1'b0);
+  endtask
+
+  // Warm keys of one bank for a stream that keeps that bank busy
+  task automatic warm_bank(input bit bank, input logic [7:0] first_set, output key_t keys [$]);
+    keys.delete();
+    for (int index = 0; index < 8; index++) keys.push_back(key_in_set(bank, first_set + 8'(index), 12'(12'h6c1 + 2 * index)));
+    warm(keys);
+  endtask
+
+  // ---------------------------------------------------------------- miss at the start edge
+  // A cold key K of bank 0 is asked once on port 0 so that its miss is at
+  // stage 7 or at stage 8 when the start of its migration takes effect.
+  // Port 1 streams hits on bank 1, and the earliest of them answered in
+  // the new epoch was accepted 3 edges before the start edge. The first
+  // migration gives the lead from the APB setup phase to that edge, and
+  // the others sweep the request over four offsets around it, twice.
+  task automatic test_start_edge();
+    key_t           stream_keys [$];
+    key_t           key;
+    mapping_t       mapping;
+    mapping_version version;
+    logic [31:0]    status;
+    int             lead;
+    int             setup_at;
+    int             start_edge;
+    int             before_start;
+    bit             reached [2];
+
+    // scrubber off, so that bank 0 grants the request at once
+    reg_write(REG_CONTROL, 32'h0);
+    warm_bank(1'b1, 8'hc0, stream_keys);
+    model.pool_port1    = stream_keys;
+    u_req1.stream       = 1'b1;
+    u_req1.idle_percent = 0;
+    u_cpl.valid_percent = 100;
+    lead                = 0;
+    reached             = '{1'b0, 1'b0};
+    cycles(40);
+    for (int trial = 0; trial < 9; trial++) begin
+      key     = key_in_set(1'b0, 8'(8'hd0 + trial), 12'h4a5);
+      mapping = fresh_mapping();
+      migrate_registers(key, mapping);
+      read_status(status);
+      model.epoch_watch  = status[9:8] + 2'd1;
+      model.epoch_from   = model.now;
+      model.epoch_accept = '{NEVER, NEVER};
+
+      // start, with the request timed from its setup phase
+      fork
+        migrate_start(key, mapping, version, 1'b1);
+        begin
+          wait (psel && pwrite && paddr == REG_MIGRATE_CONTROL);
+          setup_at = model.now;
+          if (trial > 0) begin
+            repeat (lead - 11 + (trial - 1) % 4) @(negedge clk);
+            send(0, key);
+          end
+        end
+      join
+
+      // start edge from the stream
+      cycles(20);
+      start_edge = model.epoch_accept[1] + 3;
+      if (model.epoch_accept[1] == NEVER) model.fail("no hit of the stream was answered in the new epoch");
+      if (trial == 0) lead = start_edge - setup_at;
+      if (trial > 0) begin
+        before_start = start_edge - u_req0.last_accept;
+        if (before_start == 7) reached[0] = 1'b1;
+        if (before_start == 8) reached[1] = 1'b1;
+        if (model.trace) model.note($sformatf("start edge %0d, request of the held key accepted %0d edges before", start_edge, before_start));
+      end
+
+      // no walk request sent after the start
+      if (u_walker.request_seen.exists(int'(key)) && u_walker.request_seen[int'(key)] > start_edge) begin
+        model.fail($sformatf("walk request for the held key presented at %0d, after the start edge %0d",
+                             u_walker.request_seen[int'(key)], start_edge));
+      end
+      migrate_commit(version);
+      wait_phase(PHASE_IDLE);
+    end
+
+    model.epoch_from = NEVER;
+    if (!reached[0] || !reached[1]) model.fail("no miss met the start edge at stage 7 and at stage 8");
+    u_req1.stream = 1'b0;
+    drain();
+    model.pool_port1.delete();
+    u_cpl.valid_percent = 50;
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
+  // ---------------------------------------------------------------- migration behind a sweep
+  // Each port keeps its own bank busy, so an invalidate-all sweep runs for
+  // thousands of cycles. A start and a commit of a cached key land early in
+  // the sweep, the drain ends at once, and the migration install must wait
+  // for the start's invalidation, which waits for the sweep. STATUS then
+  // shows the installing phase while the sweep still runs.
+  task automatic test_migration_in_sweep();
+    key_t           bank_keys [2][$];
+    key_t           hot;
+    key_t           single [$];
+    mapping_t       mapping;
+    mapping_version version;
+    logic [31:0]    status;
+    int             clear_time;
+    bit             seen;
+
+    // both banks busy, completions returned at once
+    warm_bank(1'b0, 8'hc8, bank_keys[0]);
+    warm_bank(1'b1, 8'hc8, bank_keys[1]);
+    hot = key_in_set(1'b0, 8'hd9, 12'h3b7);
+    single.push_back(hot);
+    warm(single);
+    model.pool_port0    = bank_keys[0];
+    model.pool_port1    = bank_keys[1];
+    u_cpl.valid_percent = 100;
+    streams(1'b1);
+    cycles(40);
+
+    // sweep, start and commit
+    mapping = fresh_mapping();
+    migrate_registers(hot, mapping);
+    reg_write(REG_COMMAND, 32'h1);
+    migrate_start(hot, mapping, version, 1'b1);
+    send(0, hot);
+    send(1, hot);
+    migrate_commit(version);
+
+    // installing phase during the sweep
+    seen = 1'b0;
+    for (int poll = 0; poll < 20 && !seen; poll++) begin
+      read_status(status);
+      seen = status[STATUS_CLEAR_BIT] && status[3:2] == PHASE_INSTALLING;
+    end
+    if (!seen) model.fail("the migration never waited in the installing phase behind the sweep");
+
+    wait_status_low(STATUS_CLEAR_BIT, clear_time);
+    model.retire_all(clear_time);
+    wait_phase(PHASE_IDLE);
+    streams(1'b0);
+    drain();
+    send(0, hot);
+    drain();
+    model.pool_port0.delete();
+    model.pool_port1.delete();
+    u_cpl.valid_percent = 50;
+  endtask
+
+  // ---------------------------------------------------------------- stale mark on a waiting install
+  // A sweep keeps the maintenance engine of the bank busy while the fill
+  // of a cold key K arrives, so K's install waits for the engine. The
+  // start of K's migration then marks the entry stale, and the install
+  // must not be written. Four keys of the same bank miss while the sweep
+  // still runs and take the freed miss-queue entry, with their fills held
+  // until it ends.
+  task automatic test_stale_install(input bit bank);
+    key_t           bank_keys [2][$];
+    key_t           key;
+    key_t           others [$];
+    mapping_t       mapping;
+    mapping_version version;
+    int             clear_time;
+    int             waited;
+    bit             fill_taken;
+
+    // both banks busy, short walks
+    warm_bank(1'b0, 8'he0, bank_keys[0]);
+    warm_bank(1'b1, 8'he0, bank_keys[1]);
+    key = key_in_set(bank, 8'hf1, 12'h2d3);
+    for (int index = 0; index < 4; index++) others.push_back(key_in_set(bank, 8'hf2 + 8'(index), 12'(12'h2e5 + 2 * index)));
+    model.pool_port0    = bank_keys[0];
+    model.pool_port1    = bank_keys[1];
+    u_walker.delay_min  = 1;
+    u_walker.delay_max  = 2;
+    streams(1'b1);
+    cycles(40);
+
+    // K misses after the sweep's stale mark, and its fill is taken
+    mapping = fresh_mapping();
+    migrate_registers(key, mapping);
+    reg_write(REG_COMMAND, 32'h1);
+    send(1, key);
+    fill_taken = 1'b0;
+    for (waited = 0; waited < 200 && !fill_taken; waited++) begin
+      @(posedge clk);
+      fill_taken = model.walks_for(key) == 1;
+      foreach (u_walker.walks[index]) if (u_walker.walks[index].key == key) fill_taken = 1'b0;
+    end
+    if (!fill_taken) model.fail("the fill of the key to migrate was not taken during the sweep");
+
+    // start, then misses that reuse the entry
+    migrate_start(key, mapping, version, 1'b1);
+    foreach (others[index]) begin
+      u_walker.hold(others[index], 1'b1);
+      send(1, others[index]);
+    end
+    foreach (others[index]) wait_walks(others[index], 1);
+
+    // fills after the sweep, then the commit
+    wait_status_low(STATUS_CLEAR_BIT, clear_time);
+    model.retire_all(clear_time);
+    cycles(20);
+    foreach (others[index]) u_walker.hold(others[index], 1'b0);
+    migrate_commit(version);
+    wait_phase(PHASE_IDLE);
+    streams(1'b0);
+    drain();
+
+    // every key asked again
+    foreach (others[index]) send(0, others[index]);
+    send(0, key);
+    drain();
+    model.pool_port0.delete();
+    model.pool_port1.delete();
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 24;
   endtask
 
   // ---------------------------------------------------------------- acceptance stop at the epoch limit
@@ -899,7 +1171,8 @@ module rhea_atu_tb;
     foreach (keys[index]) send(index % 2, keys[index]);
     drain();
 
-    // stale fill with fault set: stale wins
+    // stale fill with fault set: stale wins, also for a request that joined
+    // the stale entry after the invalidation ended
     key         = fresh_key();
     old_version = model.define(key, default_mapping(key), 1'b1);
     u_walker.hold(key, 1'b1);
@@ -908,6 +1181,9 @@ module rhea_atu_tb;
     void'(model.set_mapping(key, fresh_mapping(), 1'b0, model.now));
     invalidate_key(key);
     model.forbid(old_version);
+    send(1, key);
+    cycles(30);
+    if (model.outstanding_for_key(key) != 2) model.fail("the second request of the stale entry was not waiting");
     u_walker.hold(key, 1'b0);
     drain();
     if (model.walks_for(key) != 2) model.fail($sformatf("stale faulty fill: %0d walks", model.walks_for(key)));
@@ -1056,7 +1332,80 @@ module rhea_atu_tb;
     drain();
     check_error_counts(0, 0, 0, "lookups after the scrubber wrote the flips back");
     test_busy_banks();
+    test_code_positions();
     finish_test(1'b1);
+  endtask
+
+  // A single flip at each position of the data word (64) and of the coded
+  // tag field (25), in each way of both banks. One set takes one position
+  // in all four ways, and each install is answered by a lookup of its own
+  // way. The miss and the hit of the key installed into way k read k and
+  // k + 1 flipped data words, so a set counts 16 data corrections. An
+  // install rewrites the tag fields of the other ways corrected, so a
+  // flipped tag field is read only by its own hit and by the next miss,
+  // and a set counts 7 tag corrections.
+  task automatic test_code_positions();
+    key_t        key;
+    logic [63:0] mask;
+    logic [63:0] mask_written;
+    int          positions;
+    int          sets [2];
+
+    // scrubber off, short walks
+    reg_write(REG_CONTROL, 32'h0);
+    u_walker.delay_min = 1;
+    u_walker.delay_max = 2;
+    clear_error_counts();
+    mask_written = '1;
+    sets         = '{0, 0};
+    for (int target = 0; target < 2; target++) begin
+      positions = target ? 64 : 25;
+      for (int position = 0; position < positions; position++) begin
+        mask = 64'd1 << position;
+        if (mask[31:0] != mask_written[31:0]) reg_write(REG_INJECT_MASK_LO, mask[31:0]);
+        if (mask[63:32] != mask_written[63:32]) reg_write(REG_INJECT_MASK_HI, mask[63:32]);
+        mask_written = mask;
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int way = 0; way < 4; way++) begin
+            key = key_in_set(1'(bank), 8'((target ? 8'h40 : 8'h80) + position), 12'(12'h800 + 2 * way));
+            reg_write(REG_INJECT_CONTROL, {30'd0, 1'(target), 1'b1});
+            send(bank, key);
+            drain();
+            if (model.walks_for(key) != 1) model.fail($sformatf("key with a flip at position %0d walked %0d times", position, model.walks_for(key)));
+          end
+          sets[target]++;
+        end
+      end
+    end
+
+    check_injection_used();
+    check_error_counts(7 * sets[0], 16 * sets[1], 0, "single flips at every position of every way");
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 24;
+  endtask
+
+  // A forced scrub read takes the bank from a stream of hits that asks it
+  // in every cycle, and every later hit of that port is answered one cycle
+  // later. The first hits answered after 10, 11 and 12 cycles therefore
+  // mark the first three forced reads of the bank. The first is due
+  // SCRUB_INTERVAL cycles after the scrubber is enabled, and the others
+  // follow at most SCRUB_INTERVAL cycles apart. Any other access that
+  // takes the bank only brings a mark earlier.
+  task automatic check_forced_reads(input int enabled_at, input int interval);
+    int forced_at [1:3];
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int extra = 1; extra <= 3; extra++) begin
+        forced_at[extra] = (model.slow_accept[bank][extra] < 0) ? NEVER : model.slow_accept[bank][extra] + 4;
+      end
+      if (model.trace) model.note($sformatf("bank %0d forced scrub reads at %0d %0d %0d, scrubber enabled by %0d",
+                                            bank, forced_at[1], forced_at[2], forced_at[3], enabled_at));
+      if (forced_at[1] > enabled_at + interval + 8) begin
+        model.fail($sformatf("bank %0d gave no forced scrub read within %0d cycles of enabling the scrubber", bank, interval + 8));
+      end else if (forced_at[2] - forced_at[1] > interval || forced_at[3] - forced_at[2] > interval) begin
+        model.fail($sformatf("bank %0d forced scrub reads %0d and %0d cycles apart, SCRUB_INTERVAL is %0d",
+                             bank, forced_at[2] - forced_at[1], forced_at[3] - forced_at[2], interval));
+      end
+    end
   endtask
 
   // Each port asks its own bank for a new lookup in every cycle, so scrub
@@ -1068,6 +1417,7 @@ module rhea_atu_tb;
     key_t           planted;
     mapping_version version;
     int             clear_time;
+    int             enabled_at;
     for (int bank = 0; bank < 2; bank++) begin
       for (int index = 0; index < 8; index++) begin
         busy[bank].push_back(key_in_set(1'(bank), 8'(8'he8 + index), 12'(index * 5 + bank + 1)));
@@ -1094,8 +1444,25 @@ module rhea_atu_tb;
     reg_write(REG_SCRUB_INTERVAL, 32'd16);
     streams(1'b1);
     cycles(50);
+
+    // first three forced reads of each bank
+    model.slow_accept = '{'{-1, -1, -1}, '{-1, -1, -1}};
+    model.slow_from   = model.now;
     reg_write(REG_CONTROL, 32'h1);
-    cycles(4400);
+    enabled_at = u_apb.last_end;
+    cycles(3 * 16 + 30);
+    model.slow_from = NEVER;
+    check_forced_reads(enabled_at, 16);
+
+    // Cold misses every 37 cycles, whose installs and replays take the bank
+    // after waiting, so that some meet a forced read that is due. A forced
+    // read put off in this way must still be given, or the planted words
+    // are not all found.
+    for (int index = 0; index < 40; index++) begin
+      send(index % 2, key_in_set(1'(index % 2), 8'(8'h60 + index / 2), 12'h1d5));
+      cycles(37);
+    end
+    cycles(4400 - 78 - 40 * 37);
     reg_write(REG_CONTROL, 32'h0);
     streams(1'b0);
     drain();

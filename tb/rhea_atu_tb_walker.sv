@@ -50,6 +50,10 @@ module rhea_atu_tb_walker (
   int           presented_serial;
   random_source random;
 
+  // Edge at which each key's latest walk request was first seen valid
+  int           request_seen [int];
+  int           request_since;
+
   initial begin
     fill_req_ready    = 1'b0;
     fill_rsp_valid    = 1'b0;
@@ -69,6 +73,7 @@ module rhea_atu_tb_walker (
     outstanding_peak  = 0;
     serial_next       = 1;
     presented_serial  = 0;
+    request_since     = -1;
     random            = new(64'h3a1c);
   end
 
@@ -124,9 +129,13 @@ module rhea_atu_tb_walker (
     walk_t          walk;
     key_t           key;
     mapping_version version;
+    if (fill_req_valid && request_since < 0) request_since = model.now;
+    if (!fill_req_valid) request_since = -1;
     if (fill_req_valid && fill_req_ready) begin
       key.job   = fill_req_job;
       key.vnode = fill_req_vnode;
+      request_seen[int'(key)] = request_since;
+      request_since           = -1;
       if (int'(fill_req_id) >= MISS_QUEUE_DEPTH) model.fail($sformatf("walk id %0d beyond the miss queue", fill_req_id));
       foreach (walks[index]) begin
         if (walks[index].unmatched) continue;
