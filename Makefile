@@ -85,8 +85,9 @@ listed = ["OPEN  %s  %s  (signoff/pending: %s)" % (name, item.get("text", ""), i
 bad = ["%s  %s  %s" % (item["status"].upper(), name, item.get("text", "")) for name, item in items \
        if item["status"] != "pass" and "pending" not in item]; \
 bad += ["%s  %s" % (check["status"].upper(), name) for name, check in report["checks"].items() \
-        if check["status"] not in ("pass", "open") and all(item["status"] == "pass" or "pending" in item for item in check["items"])]; \
-print("\n".join(listed + bad)); \
+        if check["status"] not in ("pass", "open", "n/a") and all(item["status"] == "pass" or "pending" in item for item in check["items"])]; \
+unjudged = ["N/A   %s" % name for name, check in report["checks"].items() if check["status"] == "n/a"]; \
+print("\n".join(unjudged + listed + bad)); \
 print("%s: %s, %d checks, %d listed in signoff/pending, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(listed), len(bad))); \
 sys.exit(report["verdict"] not in sys.argv[2].split() or len(bad) > 0 or not report["checks"])' $(1) '$(2)'
 endef
