@@ -94,11 +94,52 @@ and the new bypass cells and the re-mapped reset logic added 654 cells.
 4 What stays open
 =================
 
-Mutants are 25 of 30 over all modules, one short of the bar of 26. The
-control bar (14 of 20) is met. The item is listed in
-``signoff/pending``.
+After run 5, mutants were 25 of 30 over all modules, one short of the
+bar of 26, with the control bar (14 of 20) met. The testbench was then
+strengthened (section 5).
 
 The macro Liberty is typical only, so every slack through a macro, the
 power and the IR drop are estimates. The derived kit has one set of RC
 rules, so the slow and fast corners share wire parasitics. The DRC deck
 ran on 64 of the 320 windows of the die, drawn by sign-off.
+
+5 Release run
+=============
+
+Run 6 is ``make signoff`` on a fresh clone at commit b45d123, with an
+empty build folder. It rebuilt the block to GDS and ran, before the
+sign-off command, the placement IR and floorplan checks, the track
+shares, the clock tree check, the GDS layer check, the SLVT share, the
+hand-off views with their check, the scan shift simulation and its
+self-test, the four-state reset simulation and its self-test, and the
+equivalence proof of the routed netlist. The layout came out identical
+to run 5's (the same slack in every stage report). The testbench of
+commit 85e0009 catches more mutants, and the N/A checks are now taken
+as judged by the make verdict. The sign-off summary reads:
+
+::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rhea_atu: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+=========================  ====================  ====================
+Figure                     Run 5                 Run 6
+=========================  ====================  ====================
+Mutants, all               25 of 30              27 of 30
+Mutants, control           16 of 20              18 of 20
+Survivors                  2, 10, 13, 18, 28;    2, 13, 18;
+                           94, 97, 99, 101       94, 101
+Verdict                    OPEN                  PASS
+=========================  ====================  ====================
+
+Every other figure of run 6 equals run 5's within the record's 2%.
+
+The five N/A checks had nothing to judge: nothing is frozen, the kit has
+no antenna rules, no view is rebuilt, there is no hardened sub-block and
+no project fault is listed. Not checked in run 6: the 256 DRC windows
+that sign-off did not draw, and separate slow and fast RC corners, which
+the kit does not give.

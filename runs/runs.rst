@@ -20,12 +20,13 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 3      fc78e9d  routed, final    +5.6      0         +3.8       \-        0      15,211
 4      f5e5ae8  whole sign-off   +24.8     0         +4.0       \-        0      15,211
 5      319de0f  whole sign-off   +28.4     0         +6.2       \-        0      15,205
+6      b45d123  make signoff     +28.4     0         +6.2       \-        0      15,205
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
-Runs 1 to 3 give the flow's own figures, runs 4 and 5 those of the
+Runs 1 to 3 give the flow's own figures, runs 4 to 6 those of the
 sign-off command on the routed layout.
 
 The records of the runs that decided something are
 ``2026-12-22-trial-placement.rst`` (runs 1 and 2) and
 ``2026-12-22-first-route.rst`` (run 3) and
-``2026-12-22-whole-signoff.rst`` (runs 4 and 5).
+``2026-12-22-whole-signoff.rst`` (runs 4 to 6).
