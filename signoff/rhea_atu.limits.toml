@@ -106,3 +106,9 @@ min    = 1.4
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 10
+
+# Outline fixed at RTL freeze: 191.646 x 159.570 um (1.2:1), sized at
+# 52 % starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 30581
