@@ -6,8 +6,8 @@ include $(wildcard tools/*.mk)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all test kit kit-check synth floorplan place ci-flow picture equiv equiv-routed early function \
-        cts route final views signoff clean FORCE
+.PHONY: all test kit kit-check synth floorplan floorplan-selftest place ci-flow picture equiv equiv-routed \
+        early function cts route congestion final views signoff clean FORCE
 
 # ------------------------------------------------------------------
 # Folders and inputs
@@ -214,6 +214,32 @@ $(REPORT_DIR)/floorplan_check_detail.txt: $(STAMP_DIR)/floorplan_check_detail
 	$(call layout_step,checks/floorplan_check.tcl,floorplan_check_detail,DB=$(FLOW_DIR)/4_detail_place.odb REPORT=$@)
 	@tail -1 $@
 
+# A copy of the CI placement with the die one row height wider must fail
+# the outline item of the floorplan check.
+floorplan-selftest: $(REPORT_DIR)/floorplan_selftest.txt
+
+OUTLINE_DIR := $(FLOW_DIR)/outline_mutant
+
+$(STAMP_DIR)/floorplan_selftest: $(PLACED_CI).odb $(FLOW_DIR)/1_floorplan.odb checks/floorplan_check.tcl \
+                                 checks/outline_mutant.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/floorplan_selftest.txt: $(STAMP_DIR)/floorplan_selftest
+	@rm -f $@
+	rm -rf $(OUTLINE_DIR) && mkdir -p $(OUTLINE_DIR)/reports
+	cp $(REPORT_DIR)/floorplan.txt $(OUTLINE_DIR)/reports/
+	$(call layout_step,checks/outline_mutant.tcl,outline_mutant,DB=$(PLACED_CI).odb OUT=$(OUTLINE_DIR)/3_global_place.odb)
+	@if DB=$(OUTLINE_DIR)/3_global_place.odb REPORT=$(OUTLINE_DIR)/floorplan_check.txt $(LAYOUT) \
+	        checks/floorplan_check.tcl > $(LOG_DIR)/outline_mutant_check.log 2>&1; then \
+	    echo "floorplan self-test: FAIL, the check passed a die widened by 0.27 um"; exit 1; \
+	elif ! grep -q '^FAIL  outline/die ' $(OUTLINE_DIR)/floorplan_check.txt; then \
+	    echo "floorplan self-test: FAIL, the check failed without the outline item"; \
+	    tail -20 $(LOG_DIR)/outline_mutant_check.log; exit 1; \
+	fi
+	{ echo "floorplan self-test: PASS, the check failed on a die widened by 0.27 um"; \
+	  grep '^FAIL' $(OUTLINE_DIR)/floorplan_check.txt; } > $@
+	@cat $@
+
 $(STAMP_DIR)/vt_share_placed: $(FLOW_DIR)/4_detail_place.v checks/vt_share.tcl FORCE
 	$(refresh_stamp)
 
@@ -240,7 +266,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 export SHIFT_SDC PYTHON_EXE OPENROAD
 
 cts: $(FLOW_DIR)/5_cts.odb $(REPORT_DIR)/clock_tree_cts.txt
-route: $(FLOW_DIR)/7_eco.odb $(REPORT_DIR)/clock_tree.txt
+route: $(FLOW_DIR)/7_eco.odb $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/route_congestion_regions.txt
 final: $(FLOW_DIR)/final.gds $(REPORT_DIR)/gds_layers.txt $(REPORT_DIR)/vt_share_final.txt
 
 $(STAMP_DIR)/cts: $(FLOW_DIR)/4_detail_place.odb flow/5_cts.tcl $(LAYOUT_INPUTS) FORCE
@@ -284,6 +310,25 @@ $(STAMP_DIR)/clock_tree: $(FLOW_DIR)/7_eco.odb checks/clock_tree.tcl $(LAYOUT_IN
 $(REPORT_DIR)/clock_tree.txt: $(STAMP_DIR)/clock_tree
 	$(call layout_step,checks/clock_tree.tcl,clock_tree,DB=$(FLOW_DIR)/7_eco.odb REPORT=$@)
 	@tail -1 $@
+
+# Overflow of the global routes that detailed routing started from, by
+# layer and by region of the floorplan, with a picture of the gcells.
+congestion: $(REPORT_DIR)/route_congestion_regions.txt
+
+$(STAMP_DIR)/congestion: $(FLOW_DIR)/6_route.odb checks/route_congestion.tcl flow/congestion_picture.py \
+                         $(wildcard tools/hooks/route_congestion.tcl) $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(REPORT_DIR)/route_congestion.txt $(REPORT_DIR)/route_congestion_final.rpt &: $(STAMP_DIR)/congestion
+	@rm -f $(REPORT_DIR)/route_congestion_final.rpt
+	$(call layout_step,checks/route_congestion.tcl,route_congestion,DB=$(FLOW_DIR)/6_1_global_route.odb \
+	    REPORT=$(REPORT_DIR)/route_congestion.txt GCELLS=$(REPORT_DIR)/route_congestion_final.rpt)
+	@touch $(REPORT_DIR)/route_congestion_final.rpt
+	@head -4 $(REPORT_DIR)/route_congestion.txt
+
+$(REPORT_DIR)/route_congestion_regions.txt: $(REPORT_DIR)/route_congestion.txt
+	python3 flow/congestion_picture.py $(REPORT_DIR)/floorplan.txt $(REPORT_DIR)/route_congestion.txt \
+	    $(REPORT_DIR)/route_congestion_final.rpt $(FLOW_DIR)/congestion.png $@
 
 $(STAMP_DIR)/gds_layers: $(FLOW_DIR)/final.gds checks/gds_layers.py FORCE
 	$(refresh_stamp)
@@ -361,8 +406,8 @@ $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DES
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
 	$(call refresh_stamp,$(SIGNOFF_VERSION))
 
-$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place final route views scan-shift scan-selftest reset-x \
-                                              reset-selftest equiv-routed
+$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route views scan-shift \
+                                              scan-selftest reset-x reset-selftest equiv-routed
 	@mkdir -p $(SIGNOFF_DIR)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
 	    2>&1 | tee $(SIGNOFF_DIR)/whole.log
@@ -372,7 +417,8 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place final route views scan-
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floorplan_check_global.txt
+ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floorplan_check_global.txt \
+         $(REPORT_DIR)/floorplan_selftest.txt
 
 # Every step runs even after another has failed, so that one CI run
 # reports them all. The function run takes longest and goes beside the

@@ -48,6 +48,26 @@ verdict layers/clock [expr {[lindex [split $clock_layers -] 1] eq "M7"}] "clock 
 # ------------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------------
+# The outline frozen with the RTL, given here on its own so that a
+# changed flow setting shows as a failure.
+set frozen_die  {191.646 159.570}
+set frozen_core {1.080 1.080 190.566 158.490}
+
+set die_box  [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set die_ok [expr {[lindex $die_box 0] == 0 && [lindex $die_box 1] == 0}]
+foreach value [lrange $die_box 2 3] wanted $frozen_die {
+    if {abs($value - $wanted) > 0.0005} { set die_ok 0 }
+}
+set core_ok 1
+foreach value $core_box wanted $frozen_core {
+    if {abs($value - $wanted) > 0.0005} { set core_ok 0 }
+}
+verdict outline/die $die_ok [format "die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f" \
+    [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}] \
+    [lindex $die_box 0] [lindex $die_box 1] {*}$frozen_die]
+verdict outline/core $core_ok [format "core %.3f %.3f %.3f %.3f um, frozen %s" {*}$core_box $frozen_core]
+
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 set aspect [expr {$core_w / $core_h}]
@@ -63,8 +83,8 @@ if {[file exists $floorplan_report]} {
 if {$start_pct eq ""} {
     verdict utilization/start 0 "no utilization in $floorplan_report"
 } else {
-    verdict utilization/start [expr {abs($start_pct - 100.0 * $core_utilization) <= 0.5}] \
-        [format "%.2f%% at the floorplan, target %.0f%%" $start_pct [expr {100.0 * $core_utilization}]]
+    verdict utilization/start [expr {$start_pct <= 100.0 * $utilization_ceiling}] \
+        [format "%.2f%% at the floorplan, ceiling %.0f%%" $start_pct [expr {100.0 * $utilization_ceiling}]]
 }
 
 set used 0.0

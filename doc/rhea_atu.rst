@@ -20,7 +20,9 @@ seven-layer metal stack (M1 to M7). Its main clock runs at 1.0625 GHz
 (941 ps), the flit rate of a four-lane 106.25 Gb/s port on a 400-bit
 datapath, and its APB port runs on an asynchronous 100 MHz clock. It
 contains ten SRAM macros and about 50,000 standard cells (planned;
-replaced by the first placed run). The behaviour at the ports and
+replaced by the first placed run). The sign-off limits allow up to
+100,000 cells, twice this estimate, because synthesis settings alone
+move the count by about half. The behaviour at the ports and
 registers is given in the Rhea-ATU interface specification and is not
 repeated here.
 
@@ -343,10 +345,24 @@ Utilization at that outline                                52.4%
 Macro share of the core                                    30.3%
 =========================================================  ================
 
-The outline is frozen with the RTL at commit 38c89fd, at a die of
-191.646 x 159.570 um and a core of 189.486 x 157.410 um. The miss-queue depth moves the cell area most, by
-about 375 cells (45 um2) an entry. Over the allowed 8 to 24 entries the
-utilization at the frozen outline lies between 51% and 54%. The long
+The outline was frozen with the RTL at commit 38c89fd. The netlist of
+that commit (6,949 um2 of cells, 8,427 um2 of macros and 136 um2 of
+taps) was sized at 52% into a core of 583 rows of 0.27 um and 3,509
+sites of 0.054 um, which is 189.486 x 157.410 um, and the die adds
+1.08 um on every side, giving 191.646 x 159.570 um (30,581 um2, the
+outline goal of the sign-off limits). From then on the flow takes the
+die as a fixed setting and no longer sizes it from the synthesized
+area, so the outline moves only by a decision.
+
+The floorplan stops with an error when cells, taps and macros fill more
+than 53% of the frozen core. The clock tree, timing repair and hold
+buffers added 6.9 points between the floorplan and routing (52.0% to
+58.9%), and global placement spreads the cells to a density of 60%,
+so a start above 53% would leave the placer no room below its target.
+The miss-queue depth moves the cell area most, by about 375 cells
+(45 um2) an entry. Over the allowed 8 to 24 entries the utilization at
+the frozen outline lies between 51% and 54%, so depths above 22 would
+need a new outline. The long
 sides face north and south, so that the grid feeds on those edges are as
 close to the block center as the ratio allows. The die adds a margin of
 1.08 um on every side of the core.

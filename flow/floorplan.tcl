@@ -45,20 +45,8 @@ set tag_height   [um [$tag_master getHeight]]
 set data_height  [um [$data_master getHeight]]
 
 # ------------------------------------------------------------------
-# Core size from the netlist
+# Outline
 # ------------------------------------------------------------------
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
 set row_height 0.270
 set site_width 0.054
 foreach lib [[ord::get_db] getLibs] {
@@ -69,6 +57,21 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+set width  [expr {$die_width - 2 * $core_margin}]
+set height [expr {$die_height - 2 * $core_margin}]
+set rows   [expr {$height / $row_height}]
+set sites  [expr {$width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    error [format "core %.3f x %.3f um is no whole number of rows and sites" $width $height]
+}
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+make_tracks
+
+# ------------------------------------------------------------------
+# Macro columns
+# ------------------------------------------------------------------
 # Stacked macros stand two rows apart, because the VDD stripe on top of
 # one and the VSS stripe at the foot of the next would else break M4
 # spacing.
@@ -91,60 +94,12 @@ set west_share 0.2404
 set east_share 0.1317
 set bank_gap   4.0
 
-proc build_floorplan {core_area} {
-    global block core_aspect core_margin row_height site_width site_name macros
-    global column_width tag_height data_height stack_gap stack
-    global west_share east_share bank_gap macro_halo tap_cell tap_distance
-
-    set height [snap_down [expr {sqrt($core_area * $core_aspect)}] $row_height]
-    set width  [snap_down [expr {$core_area / $height}] $site_width]
-    set die_w  [expr {$width + 2 * $core_margin}]
-    set die_h  [expr {$height + 2 * $core_margin}]
-    initialize_floorplan -site $site_name \
-        -die_area  [list 0 0 $die_w $die_h] \
-        -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
-    make_tracks
-
-    set west    [expr {$west_share * $width}]
-    set east    [expr {$east_share * $width}]
-    set channel [expr {($width - $west - $east - $bank_gap - 4 * $column_width) / 2.0}]
-    if {$channel < 10.0} { error [format "bank channels of %.1f um are too narrow" $channel] }
-    set strip [expr {($height - $stack) / 2.0}]
-    if {$strip < 5.0} { error [format "north and south strips of %.1f um are too low" $strip] }
-
-    set column_a0 $west
-    set column_b0 [expr {$column_a0 + $column_width + $channel}]
-    set column_a1 [expr {$column_b0 + $column_width + $bank_gap}]
-    set column_b1 [expr {$column_a1 + $column_width + $channel}]
-    set base_y    [expr {$core_margin + [snap_down $strip $row_height]}]
-
-    foreach bank {0 1} column_a [list $column_a0 $column_a1] column_b [list $column_b0 $column_b1] {
-        set x_a [expr {$core_margin + [snap_down $column_a $site_width]}]
-        set x_b [expr {$core_margin + [snap_down $column_b $site_width]}]
-        set y $base_y
-        foreach slot {tag data0} {
-            set y [stack_macro [dict get $macros $bank $slot] $x_a $y MY]
-        }
-        set y $base_y
-        foreach slot {data1 data2 data3} {
-            set y [stack_macro [dict get $macros $bank $slot] $x_b $y R0]
-        }
-    }
-
-    # Row pieces narrower than 5 um (the bank gap) are dropped with no
-    # cells, so that the gap stays free for routing.
-    tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-        -halo_width_x $macro_halo -halo_width_y $stack_gap -row_min_width 5.0
-
-    set tap_area 0.0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $tap_cell} {
-            set box [$inst getBBox]
-            set tap_area [expr {$tap_area + [um [$box getDX]] * [um [$box getDY]]}]
-        }
-    }
-    return $tap_area
-}
+set west    [expr {$west_share * $width}]
+set east    [expr {$east_share * $width}]
+set channel [expr {($width - $west - $east - $bank_gap - 4 * $column_width) / 2.0}]
+if {$channel < 10.0} { error [format "bank channels of %.1f um are too narrow" $channel] }
+set strip [expr {($height - $stack) / 2.0}]
+if {$strip < 5.0} { error [format "north and south strips of %.1f um are too low" $strip] }
 
 # Places one macro with its lower edge at y or just above, where its M4
 # pins meet the tracks, and returns the y of the next macro in the column.
@@ -160,20 +115,52 @@ proc stack_macro {inst x y orientation} {
     return [expr {[um [[$inst getBBox] yMax]] + $::stack_gap}]
 }
 
-proc clear_floorplan {} {
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} { $inst setPlacementStatus PLACED }
-        if {[$master getName] eq $::tap_cell} { odb::dbInst_destroy $inst }
+set column_a0 $west
+set column_b0 [expr {$column_a0 + $column_width + $channel}]
+set column_a1 [expr {$column_b0 + $column_width + $bank_gap}]
+set column_b1 [expr {$column_a1 + $column_width + $channel}]
+set base_y    [expr {$core_margin + [snap_down $strip $row_height]}]
+
+foreach bank {0 1} column_a [list $column_a0 $column_a1] column_b [list $column_b0 $column_b1] {
+    set x_a [expr {$core_margin + [snap_down $column_a $site_width]}]
+    set x_b [expr {$core_margin + [snap_down $column_b $site_width]}]
+    set y $base_y
+    foreach slot {tag data0} {
+        set y [stack_macro [dict get $macros $bank $slot] $x_a $y MY]
+    }
+    set y $base_y
+    foreach slot {data1 data2 data3} {
+        set y [stack_macro [dict get $macros $bank $slot] $x_b $y R0]
     }
 }
 
-# Taps count toward the utilization, so the core is sized twice: once
-# without them, then with the tap area of the first try.
-set fixed_area [expr {$cell_area + $macro_area}]
-set tap_area   [build_floorplan [expr {$fixed_area / $core_utilization}]]
-clear_floorplan
-set tap_area   [build_floorplan [expr {($fixed_area + $tap_area) / $core_utilization}]]
+# ------------------------------------------------------------------
+# Taps and utilization
+# ------------------------------------------------------------------
+# Row pieces narrower than 5 um (the bank gap) are dropped with no
+# cells, so that the gap stays free for routing.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $stack_gap -row_min_width 5.0
+
+set cell_area  0.0
+set macro_area 0.0
+set tap_area   0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] eq $tap_cell} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($width * $height)}]
+if {$utilization > $utilization_ceiling} {
+    error [format "cells, taps and macros fill %.2f%% of the frozen core, over the ceiling of %.0f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $utilization_ceiling}]]
+}
 
 # ------------------------------------------------------------------
 # Pins
@@ -382,7 +369,6 @@ foreach net_name {VDD VSS} {
 set core_w    [um [$core dx]]
 set core_h    [um [$core dy]]
 set core_area [expr {$core_w * $core_h}]
-set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
 set handle [open $report_dir/floorplan.txt w]
 puts $handle [format "die_um          %.3f x %.3f" $die_w $die_h]
 puts $handle [format "core_um         %.3f x %.3f" $core_w $core_h]

@@ -68,9 +68,14 @@ set site_name      asap7sc7p5t
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
-set core_utilization 0.52
-set core_aspect      [expr {1.0 / 1.2}]
-set core_margin      1.08
+# The outline was frozen with the RTL. Cells, taps and macros may fill
+# at most 53 % of the core at the floorplan, because the tree, repair
+# and hold buffers add about 7 points by routing and global placement
+# spreads to 60 %.
+set die_width            191.646
+set die_height           159.570
+set core_margin          1.08
+set utilization_ceiling  0.53
 set macro_halo       1.0
 set macro_gap_rows   2
 set tap_distance     25
