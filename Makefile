@@ -7,7 +7,7 @@ include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all test kit kit-check synth floorplan floorplan-selftest place ci-flow picture equiv equiv-routed \
-        early function cts route congestion final views signoff clean FORCE
+        early function cts route congestion final views path-classes signoff release clean FORCE
 
 # ------------------------------------------------------------------
 # Folders and inputs
@@ -406,12 +406,25 @@ $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DES
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
 	$(call refresh_stamp,$(SIGNOFF_VERSION))
 
-$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route views scan-shift \
-                                              scan-selftest reset-x reset-selftest equiv-routed
+$(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route views path-classes \
+                                              scan-shift scan-selftest reset-x reset-selftest equiv-routed
 	@mkdir -p $(SIGNOFF_DIR)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
 	    2>&1 | tee $(SIGNOFF_DIR)/whole.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/whole/report.json,PASS OPEN) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The release run holds the same layout to the release bars, where
+# nothing may stand open, and the protocol models and every project
+# check run with it.
+release: $(SIGNOFF_DIR)/release.verdict
+
+$(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
+                                                path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/release \
+	    2>&1 | tee $(SIGNOFF_DIR)/release.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/release/report.json,PASS) > $@ || { cat $@; exit 1; }
 	@cat $@
 
 # ------------------------------------------------------------------
@@ -476,6 +489,32 @@ $(VIEW_DIR)/views_check.txt: $(STAMP_DIR)/views_check
 	$(PYTHON_EXE) checks/views_check.py $(VIEW_DIR) $@ > $(VIEW_DIR)/logs/views_check.log 2>&1 \
 	    || { cat $(VIEW_DIR)/logs/views_check.log; exit 1; }
 	@cat $@
+
+# ------------------------------------------------------------------
+# Worst paths by class
+# ------------------------------------------------------------------
+# Setup is read at SS and hold at FF, each corner in a session of its
+# own on the views' extraction of that corner.
+path-classes: $(REPORT_DIR)/path_classes.txt
+
+CLASS_CORNERS := SS FF
+
+$(CLASS_CORNERS:%=$(STAMP_DIR)/path_classes_%): $(STAMP_DIR)/path_classes_%: $(FLOW_DIR)/7_eco.odb \
+        $(VIEW_DIR)/rhea_atu_%.spef checks/path_classes.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(CLASS_CORNERS:%=$(REPORT_DIR)/path_classes_%.txt): $(REPORT_DIR)/path_classes_%.txt: $(STAMP_DIR)/path_classes_%
+	$(call layout_step,checks/path_classes.tcl,path_classes_$*,CORNER=$* DB=$(FLOW_DIR)/7_eco.odb \
+	    SPEF=$(VIEW_DIR)/rhea_atu_$*.spef REPORT=$(REPORT_DIR))
+	@tail -1 $@
+
+$(STAMP_DIR)/path_classes: $(CLASS_CORNERS:%=$(REPORT_DIR)/path_classes_%.txt) checks/path_classes_report.py FORCE
+	$(refresh_stamp)
+
+$(REPORT_DIR)/path_classes.txt: $(STAMP_DIR)/path_classes
+	python3 checks/path_classes_report.py $(REPORT_DIR)/path_classes_SS.txt $(REPORT_DIR)/path_classes_FF.txt $@ \
+	    > $(LOG_DIR)/path_classes.log || { cat $(LOG_DIR)/path_classes.log; exit 1; }
+	@tail -1 $@
 
 .PHONY: clean-views
 clean: clean-views
