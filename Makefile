@@ -7,7 +7,7 @@ include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all test kit kit-check synth floorplan floorplan-selftest place ci-flow picture equiv equiv-routed \
-        early function cts route congestion final views path-classes signoff release clean FORCE
+        early function cts route congestion final views path-classes signoff release pin-current clean FORCE
 
 # ------------------------------------------------------------------
 # Folders and inputs
@@ -426,6 +426,12 @@ $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fi
 	    2>&1 | tee $(SIGNOFF_DIR)/release.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/release/report.json,PASS) > $@ || { cat $@; exit 1; }
 	@cat $@
+	python3 checks/pin_current.py $(REPORT_DIR)/floorplan.txt $(SIGNOFF_DIR)/release/ir \
+	    $(SIGNOFF_DIR)/release_pin_current.txt
+
+# Current entering at each edge, from the IR analysis of the whole run
+pin-current: $(SIGNOFF_DIR)/whole.verdict
+	python3 checks/pin_current.py $(REPORT_DIR)/floorplan.txt $(SIGNOFF_DIR)/whole/ir $(SIGNOFF_DIR)/whole_pin_current.txt
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -482,7 +488,27 @@ $(VIEW_DIR)/rhea_atu.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(STAMP_DIR)/views_check: $(VIEW_FILES) checks/views_check.py $(SIGNOFF_FILES) FORCE
+# The kit derivation and its check go with the views, and the manifest
+# names the database, commit and checksum of each view.
+VIEW_KIT     := $(VIEW_DIR)/kit/derive_kit.tcl $(VIEW_DIR)/tests/kit/check_kit.tcl
+VIEW_SOURCES := $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.def
+
+$(VIEW_DIR)/kit/derive_kit.tcl: kit/derive_kit.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/tests/kit/check_kit.tcl: tests/kit/check_kit.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(STAMP_DIR)/views_manifest: $(VIEW_FILES) $(VIEW_KIT) $(VIEW_SOURCES) checks/views_manifest.py FORCE
+	$(refresh_stamp)
+
+$(VIEW_DIR)/MANIFEST.txt: $(STAMP_DIR)/views_manifest
+	python3 checks/views_manifest.py $(VIEW_DIR) $(FLOW_DIR) $@
+
+$(STAMP_DIR)/views_check: $(VIEW_FILES) $(VIEW_KIT) $(VIEW_DIR)/MANIFEST.txt checks/views_check.py \
+                          checks/gds_layers.py $(SIGNOFF_FILES) FORCE
 	$(refresh_stamp)
 
 $(VIEW_DIR)/views_check.txt: $(STAMP_DIR)/views_check

@@ -11,73 +11,177 @@ Rhea-ATU integration notes
 
 Rhea-ATU is delivered as one hard block, ``rhea_atu``, in ASAP7 on the
 seven-layer stack (M1 to M7). The router chip carries four instances.
-The core is about 183 x 152 um and the die adds 1.08 um on every side
-(planned; replaced by the first placed run). The outline is frozen at
-RTL freeze. The port behaviour is given in the Rhea-ATU interface
-specification and the implementation in the Rhea-ATU block
-specification. Until the block is signed off, the figures here are
-planned values.
+The die is 191.646 x 159.570 um (30,581 um2) and holds a core of
+189.486 x 157.410 um with a margin of 1.08 um on every side. The
+outline was frozen with the RTL. The port behaviour is given in the
+Rhea-ATU interface specification and the implementation in the Rhea-ATU
+block specification.
 
-2 Pins and edges
-================
+The block is signed off. Every measured figure below comes from run 6,
+the whole sign-off run on a clean checkout at commit b45d123, or from
+the project's own checks in the same build. Each table of figures names
+its run in its last column.
 
-Each interface sits on one edge, grouped next to the logic that serves
-it. The port names and their prefixes are fixed. The pins are placed as
-follows.
+2 Pins
+======
 
-==============  ================================  ============  ====  ===============================
-Interface       Ports                             Edge          Pins  Position
-==============  ================================  ============  ====  ===============================
-Requests 0      ``req0_*``                        West          82    North half
-Requests 1      ``req1_*``                        West          82    South half
-Responses 0     ``rsp0_*``                        East          84    North half
-Responses 1     ``rsp1_*``                        East          84    South half
-Walk request    ``fill_req_*``                    North         33
-Fill            ``fill_rsp_*``                    North         91
-Completions     ``cpl0_*``, ``cpl1_*``            South         8
-APB             pclk, presetn, ``p*`` signals     South         83
-Clock, reset    clk, rst_n                        South         2     Within 10 um of the west corner
-Test            scan_en, test_mode, scan_in,      South         34
-                scan_out
-VDD, VSS        M7 strap ends                     North, south        Both ends of every M7 strap
-==============  ================================  ============  ====  ===============================
+2.1 Interfaces
+--------------
 
-Signal pins are planned on M4 on the west and east edges and on M5 on
-the north and south edges, at 0.9 um pitch or wider. The LEF gives the
-final layers and positions. The block uses every layer up to M7, and its
-LEF obstructs M1 to M7 over the whole core, so chip wiring reaches the
-block only at its pins.
+Each interface sits on one edge, next to the logic that serves it.
+Signal pins are on M4 on the west and east edges and on M5 on the north
+and south edges, because M7 on the north and south edges carries the
+supply pins. Positions are pin centres in um from the lower-left corner
+of the block in R0, read from the LEF of run 6. The budget is the
+external delay that the chip may use on each side of the boundary,
+counted from the mean clock arrival at the registers of the block
+(section 3). The pins are placed as follows.
+
+=================  ====================  =====  =====  ====  =====================  =====  ===========  ===
+Interface          Ports                 Edge   Layer  Pins  Position (um)          Clock  Budget (ps)  Run
+=================  ====================  =====  =====  ====  =====================  =====  ===========  ===
+Requests 0         ``req0_*``            West   M4     82    y 80.307 to 128.787    clk    380          6
+Requests 1         ``req1_*``            West   M4     82    y 13.683 to 74.163     clk    380          6
+Responses 0        ``rsp0_*``            East   M4     84    y 80.307 to 157.491    clk    425          6
+Responses 1        ``rsp1_*``            East   M4     84    y 2.067 to 79.251      clk    425          6
+Walk request       ``fill_req_*``        North  M5     33    x 102.864 to 178.704   clk    470          6
+Fill               ``fill_rsp_*``        North  M5     91    x 100.944 to 181.008   clk    470          6
+Completions        ``cpl0_*, cpl1_*``    South  M5     8     x 101.040 to 136.176   clk    330          6
+APB                ``paddr`` to          South  M5     81    x 12.048 to 162.960    pclk   4,000        6
+                   ``pslverr``
+Scan data          ``scan_in``,          South  M5     32    x 12.240 to 189.552    both   330          6
+                   ``scan_out``
+Clocks, resets     clk, rst_n, pclk,     South  M5     4     Below                  \-     \-           6
+                   presetn
+Test controls      scan_en, test_mode    South  M5     2     Below                  \-     \-           6
+=================  ====================  =====  =====  ====  =====================  =====  ===========  ===
+
+The edges hold 164 pins west, 168 east, 124 north and 127 south, 583 in
+all. Port 0 of the requests and responses takes the north half of its
+edge and port 1 the south half, with 1 um between the halves. The APB
+budget is 4,000 ps of the 10,000 ps pclk period. In the shift mode every
+port has 4 ns each way. scan_en and test_mode are held constant in
+functional operation, and ``scan_in[15]`` and ``scan_out[15]`` belong to
+pclk.
+
+The clock, reset and test pins stand alone on the south edge, at the
+positions below (run 6).
+
+=========  =====  =====  =============  ===
+Pin        Edge   Layer  x (um)         Run
+=========  =====  =====  =============  ===
+clk        South  M5     3.984          6
+rst_n      South  M5     6.000          6
+test_mode  South  M5     46.416         6
+presetn    South  M5     47.856         6
+scan_en    South  M5     98.928         6
+pclk       South  M5     147.216        6
+=========  =====  =====  =============  ===
+
+2.2 Pin shapes
+--------------
+
+Every signal pin is one rectangle 0.024 um wide on its layer's track,
+reaching 0.084 um into the die from the edge. Pins stand at least
+0.096 um apart, centre to centre, which is two tracks of M4 or M5. The
+pins lie on the track pattern of the block, M4 at y = 0.051 + k x 0.048
+um and M5 at x = 0.048 + k x 0.048 um from its origin. The chip wire
+must end on the pin at the die edge, on the pin's layer.
+
+2.3 Port timing
+---------------
+
+The block is timed with ``BUFx2_ASAP7_75t_R`` driving each data input,
+``BUFx4_ASAP7_75t_R`` driving each clock and 10 fF on each output, and
+with a minimum input and output delay of 0 ps. A weaker driver or a
+larger load must be buffered at the boundary. The block keeps the rest
+of each period for its own path between the pin and its first or last
+register, at least 440 ps on every port (block specification,
+section 10). Every path between clk and pclk is a handshake crossing
+inside the block, so the chip needs no constraint between the two
+clocks for this block.
+
+2.4 Scan chains
+---------------
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs at 100 MHz on both clocks with scan_en and
+test_mode high. A chain that inverts delivers the complement of the bits
+shifted in. The chains were traced in the routed netlist and shifted in
+the simulator by ``make scan-shift``, as follows.
+
+===============================  =====  =====  =======  ===
+Chains                           Clock  Flops  Inverts  Run
+===============================  =====  =====  =======  ===
+0 to 2, 4 to 10 and 12 to 14     clk    675    yes      6
+3 and 11                         clk    676    no       6
+15                               pclk   89     yes      6
+===============================  =====  =====  =======  ===
+
+The chains hold 10,216 scan flops. The four synchronizer flops of the
+two reset domains are the only registers without scan.
 
 3 Clocks
 ========
 
-clk comes from the router's clock generator and enters at the southwest
-corner. Inside the block the insertion delay from the clk pin is planned
-at 300 ps (limit 350 ps) and the skew at 60 ps (limit 80 ps), at SS.
-The chip's clock tree must deliver clk to the pin early enough that the
-block's registers are balanced with those of its neighbours. pclk runs
-at 100 MHz, asynchronous to clk, and every crossing between the two is
-inside the block.
+clk comes from the clock generator of the router chip and enters on the south edge
+at x = 3.984 um, 4 um from the southwest corner. pclk runs at 100 MHz,
+asynchronous to clk, and enters on the south edge at x = 147.216 um.
 
-The port budgets are given in the block specification, section 10.
-Each is the delay that the chip may use outside the block, counted from
-the mean clock arrival at the block's registers, and the minimum is
-0 ps. The block is timed with ``BUFx2_ASAP7_75t_R`` driving each data
-input, ``BUFx4_ASAP7_75t_R`` driving each clock and 10 fF on each
-output. A weaker driver or a larger load must be buffered at the
-boundary.
+The insertion delay is counted from the clock pin to every register and
+macro clock pin (10,149 on clk, 91 on pclk), with the constraints'
+driving cell and the 5% late derate. The skew is taken over the same
+pins. The limits are 350 ps of insertion and 80 ps of skew on clk. The
+project's clock tree check (``make route``) and the sign-off mean
+arrival give the following.
 
-4 Resets
-========
+======  =====  ========  ========  =========  =========  ===
+Corner  Clock  Min (ps)  Max (ps)  Skew (ps)  Mean (ps)  Run
+======  =====  ========  ========  =========  =========  ===
+SS      clk    265.2     318.7     53.5       256.7      6
+TT      clk    198.2     239.8     41.7       192.6      6
+FF      clk    159.0     195.3     36.3       157.0      6
+SS      pclk   73.0      75.3      2.3        66.7       6
+TT      pclk   52.8      57.0      4.2        48.9       6
+FF      pclk   42.0      47.1      5.0        39.5       6
+======  =====  ========  ========  =========  =========  ===
 
-rst_n resets the main domain and presetn the APB side. Each may be
-asserted at any time and alone. Inside the block both assertion and
-release pass through a synchronizer of the reset's own clock, so clk
-must run while rst_n is low and pclk while presetn is low, for at least
-two edges. The block's ready and valid outputs fall on clock edges
-only. After rst_n rises, the block first clears its tag memories and
-only then raises its ready outputs. Senders may hold valid high
-throughout.
+The chip clock tree must deliver clk to each instance early by the
+insertion delay of the block, so that its registers are balanced with
+those of its neighbours. The Liberty model carries this delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clk
+and pclk pins, by the slew at the pin, for the tree builder of the chip
+to balance against. The port budgets count from the mean arrival, so a
+chip tree that balances to it leaves each port its full budget.
+
+4 Resets and start-up
+=====================
+
+4.1 Sequence
+------------
+
+rst_n resets the main domain on clk and presetn the APB side on pclk.
+Each may be asserted at any time and alone. Inside the block both
+assertion and release pass through a synchronizer and a retiming flop of
+the reset's own clock, so every output changes only just after a rising
+edge of its clock. In test mode the reset ports drive the domain resets
+directly. The block starts up as follows.
+
+1. Run clk and pclk. Hold rst_n low for at least two rising edges of
+   clk and presetn for at least two of pclk.
+2. Release rst_n and presetn, in either order. Each domain leaves reset
+   at the third rising edge of its clock after the release, or the
+   fourth when the release falls close to an edge.
+3. The main domain clears both tag memories (256 cycles) and then
+   raises reqN_ready, fill_rsp_ready and cplN_ready. In the four-state
+   reset simulation of run 6 (``make reset-x``) they rose 260 clk cycles
+   after the release. A transfer in the first cycle in which a ready is
+   high is taken.
+4. The APB side answers ID and DOMAIN at once. Accesses to the other
+   registers end with PSLVERR until the main domain is out of reset and
+   its handshake is ready, which DOMAIN bit 0 shows. Software polls
+   DOMAIN bit 0 and then writes the job table, since reset disables
+   every job.
 
 The walker and the completion sources must be reset with rst_n and drop
 whatever they hold. The block discards every walk and epoch count at
@@ -85,12 +189,169 @@ reset, so a fill or completion from before the reset would otherwise be
 taken against the new state. Such late fills and completions are
 dropped and counted, but only the reset rule keeps them from matching.
 The rules for each reset alone are in the interface specification,
-section 10. In test mode the reset ports drive the resets directly.
+section 10.
 
-5 Walker, completions and software
+4.2 Ports in reset
+------------------
+
+From the second rising edge of its clock after a reset falls, and until
+the domain has left reset, the outputs of that domain are held as
+follows. The four-state reset simulation of run 6 found every ready
+and valid output and pready known and low while both resets were
+asserted.
+
+=================================================================  ======  ==========================================
+Outputs                                                            Domain  State while the domain is in reset
+=================================================================  ======  ==========================================
+req0_ready, req1_ready, fill_rsp_ready, cpl0_ready, cpl1_ready     clk     Low, and low until the tag clear is done
+rsp0_valid, rsp1_valid, fill_req_valid                             clk     Low, and low until new work is ready
+Response payloads, fill_req_id, fill_req_job, fill_req_vnode       clk     Undefined, read only with their valid
+pready, pslverr, prdata                                            pclk    Low (prdata all zero)
+scan_out                                                           both    Last flop of each chain, for test only
+=================================================================  ======  ==========================================
+
+Inputs of a domain in reset are ignored, and senders may hold valid high
+throughout. While only the main domain is in reset, the APB side keeps
+working and its accesses to main-domain registers end at once with
+PSLVERR. While only the APB side is in reset, translation continues and
+an APB access in progress is abandoned.
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+VDD and VSS enter only as M7 pins at both ends of every M7 strap, on the
+north and south edges. Each pin is 0.544 um wide and 1.08 um deep, from
+the die edge to the core. The strap positions are as follows, with x the
+left edge of the first pin in um (run 6).
+
+===========  =======  =======  ==========  =====  ===
+Region       VDD x    VSS x    Pitch (um)  Pairs  Run
+===========  =======  =======  ==========  =====  ===
+West         2.416    6.256    7.680       6      6
+Bank span    46.768   48.240   2.944       41     6
+East         171.312  183.856  \-          1      6
+===========  =======  =======  ==========  =====  ===
+
+Each net therefore has 48 pins on the north edge and 48 on the south
+edge. The chip must connect every supply pin on both edges, with M7
+straps that meet each pin at the die edge.
+
+5.2 Rail current
+----------------
+
+The rail current is that of the sign-off power analysis with the
+workload's activity at TT (0.7 V). It enters at the pins as below, as
+``checks/pin_current.py`` sums the branch currents of the sign-off IR
+analysis that leave each M7 pin. The regions split at the outer edges
+of the macro columns (x = 46.6 and 165.6 um).
+
+======  =====  ==========  ==========  ==========  ==========  ===
+Rail    Edge   West (mA)   Banks (mA)  East (mA)   Total (mA)  Run
+======  =====  ==========  ==========  ==========  ==========  ===
+VDD     North  5.87        44.02       1.76        51.65       6
+VDD     South  5.42        49.97       2.32        57.71       6
+VSS     North  6.74        44.63       3.26        54.64       6
+VSS     South  5.62        45.96       3.12        54.71       6
+======  =====  ==========  ==========  ==========  ==========  ===
+
+The total is 109.35 mA on each rail, 76.54 mW at 0.7 V, of which the
+macros draw 57.94 mW. The largest current through one pin is 2.32 mA on
+VDD and 1.79 mA on VSS. The macro power rests on the typical-only macro
+Liberty and is an estimate. The block specification budgets 126 mA a
+rail (section 8.2), about 15% above run 6, and the chip grid should
+carry that budget, split between the edges as above.
+
+5.3 IR budget
+-------------
+
+The grid of the block is analysed with every M7 pin held at the ideal
+supply, so its drop counts from its pins. The drop in the chip grid up
+to those pins comes on top, because drops add down a hierarchy.
+Neither specification states a chip-level static IR budget. The block
+therefore claims 3% of the supply on each rail for itself and leaves the
+rest of the chip budget to the chip grid, as follows.
+
+==========================================  ===================  ===================  ===
+Item                                        VDD                  VSS                  Run
+==========================================  ===================  ===================  ===
+Limit of the block, from its M7 pins        3.0% (21.0 mV)       3.0% (21.0 mV)       \-
+Static drop of the block, sign-off          1.76% (12.3 mV)      1.80% (12.6 mV)      6
+Worst point, x and y in um                  157.2, 80.0          157.2, 79.6          6
+Left to the chip grid, supply to pins       chip budget - 3.0%   chip budget - 3.0%   \-
+==========================================  ===================  ===================  ===
+
+The worst point lies under the middle data macro of bank 1 in both
+rails. The chip should plan against the 3% limit and not the measured
+figure, because the measured drop rests on the estimated macro power.
+The block assumes that every pin on both edges sits at the same
+potential, and that the chip grid carries the currents of section 5.2
+to each edge. Fed from one edge only, a sheet drops R x I x H / 2W
+instead of R x I x H / 8W, four times the mesh drop, so every instance
+must be fed from both edges. Only the static drop was analysed. No
+dynamic drop and no electromigration limit were checked.
+
+6 Placement
+===========
+
+6.1 Outline and keep-out
+------------------------
+
+The LEF obstructs M1 to M7 over the whole die, and the stack has no
+layer above M7, so no chip wiring crosses the block. The grid and the
+signals of the block use M7 and leave no tracks to share. The LEF also
+obstructs the LVT and SLVT implant layers over the die. The keep-out is
+the die outline itself. The core stands 1.08 um inside it, and no cell
+of the block lies in that margin. The chip must keep the approach to the
+pins free, which is M4 in front of the west and east pin spans, M5 in
+front of the north and south pin spans, and M7 in front of every supply
+pin.
+
+6.2 Orientation
+---------------
+
+The floorplan of the router chip puts the requesters of each instance to its west,
+its responders to its east, the walker to its north, and the clock, APB,
+completion and test sources to its south. A mirror about the vertical
+axis swaps west and east, and a rotation turns the M7 straps and the M4
+pins across their preferred directions. The orientations are therefore
+allowed as follows.
+
+=========================  =========================  =========================================
+Orientation                Edges after placement      Allowed
+=========================  =========================  =========================================
+R0 (N)                     As built                   Yes, as signed off
+MX (FS)                    North and south swapped    Only with the walker south and the clock,
+                                                      APB, completion and test sources north
+                                                      of that instance
+MY (FN)                    West and east swapped      No, the request pins would face east
+R180 (S)                   All four swapped           No, for the same reason
+R90, R270 and mirrors      Turned a quarter           No, M7 straps and M4 pins would run
+                                                      across their preferred directions
+=========================  =========================  =========================================
+
+The instance origin must sit on the 0.048 um pitch of the chip M4 and
+M5 tracks. Under MX the die height of 159.570 um is not a whole number
+of M4 pitches, so the mirrored west and east pins fall 0.012 um off the
+track pattern. Moving such an instance 0.036 um north puts them back on
+it. MX keeps the supply pins valid, since both edges carry them, but it
+moves the clk entry to the northwest corner.
+
+6.3 Four instances
+------------------
+
+Every instance needs the chip M7 grid on both its north and south
+edges, so no two instances may abut along those edges. The west and
+east edges of an instance need routing room for 164 and 168 pins. The
+block was signed off as a single instance, and timing and IR between
+the instances belong to the chip analysis.
+
+7 Walker, completions and software
 ==================================
 
-The chip's logic around the block must keep the following rules:
+The chip logic around the block must keep the following rules:
 
 * The walker answers every walk request with exactly one fill, with the
   id, job and vnode of the request. Fills may return in any order.
@@ -104,72 +365,101 @@ The chip's logic around the block must keep the following rules:
   with an invalidation of the key (interface specification, sections 7
   and 8).
 
-6 Power
-=======
-
-VDD and VSS enter only as M7 pins at both ends of every M7 strap, on the
-north and south edges, where the chip grid ends. The chip must connect
-every power pin on both edges. The block's grid is sized for feeds on
-both edges. Fed from one edge only, a sheet drops R x I x H / 2W
-instead of R x I x H / 8W, four times the mesh drop.
-
-The block draws about 126 mA on each rail at 0.7 V, an estimate that
-includes the macro power. Its own static drop is held to 3% of the
-supply, counted from its M7 pins. The drop in the chip's grid up to
-those pins comes on top and belongs to the chip's budget. Every instance
-must therefore stand with its north and south edges on chip grid.
-
-7 Scan
-======
-
-The block has 16 scan chains. Chains 0 to 14 are clocked by clk and
-chain 15 by pclk, and each runs from ``scan_in[i]`` to ``scan_out[i]``.
-Shift runs at 100 MHz on both clocks with scan_en and test_mode high.
-The chains invert through the scan flops' QN outputs. The order and
-the inversion of each chain are read from the netlist.
-
 8 Hand-off views
 ================
 
-``make views`` builds every view from a clean checkout, under
-build/views/. Each corner's Liberty and SPEF is written in a session of
-its own, and the Liberty is written without the driving cells of the
-block's own constraints, so that a top-level design sees the block's
-real clock-to-output at every corner. The views are as follows.
+8.1 Views and manifest
+----------------------
 
-================  ===========================================================
-View              Contents
-================  ===========================================================
-GDS               The merged layout, with no shape above M7
-LEF               Outline, pins, power pins on M7, obstructions on M1 to M7
-Liberty           Timing of the block at SS, TT and FF (func mode)
-Netlist           Verilog of the routed block, scan chains included,
-                  without fill and tap cells
-SPEF              Extracted parasitics for SS, TT and FF
-SDC               Constraints for the modes ``func`` and ``shift``
-Kit derivation    The script that writes the seven-layer technology LEF,
-                  layer map and RC tables from the installed ASAP7 kit
-================  ===========================================================
+``make views`` builds every view from the routed database of the ECO
+stage (7_eco), which the final stage writes unchanged into the DEF and
+GDS that sign-off reads. Each corner's Liberty and SPEF is written in a
+session of its own. The views are as follows.
 
-The derived kit holds one set of RC rules, so the three SPEF files come
-from the same extraction and differ only in rounding. The Liberty leaves
-out the exceptions that the block's constraints write with ``-to`` (the
-handshake bounds between clk and pclk), so its arcs on those paths are
-tighter than the block. A check of the views confirms that every file
-exists, that the LEF and every Liberty hold every port of the netlist,
-and that the clock-to-output and minimum period fall from SS to TT to FF
-on every arc.
+================  ==========================  ==========================================
+View              Files under build/views     Made from
+================  ==========================  ==========================================
+GDS               rhea_atu.gds                The final GDS, the 7_eco database merged
+                                              with the cells' GDS, with no shape above M7
+LEF               rhea_atu.lef                7_eco database (outline, pins,
+                                              obstructions on M1 to M7)
+Netlist           rhea_atu.v                  7_eco database, scan chains included,
+                                              fill and tap cells left out
+Liberty           rhea_atu_SS.lib, _TT, _FF   7_eco database with that corner's
+                                              libraries and extraction, func mode
+SPEF              rhea_atu_SS.spef, _TT, _FF  7_eco database, one extraction a corner
+SDC               rhea_atu_func.sdc,          The constraints of each mode
+                  rhea_atu_shift.sdc          with the SS extraction
+Kit derivation    kit/derive_kit.tcl,         Copies of the scripts that derive the
+                  tests/kit/check_kit.tcl     seven-layer kit from the installed ASAP7
+                                              kit and check it
+================  ==========================  ==========================================
 
-9 SRAM models
-=============
+MANIFEST.txt in the same folder is generated by
+``checks/views_manifest.py`` after the views are built. It lists every
+view with the stage and corner it came from and its sha256, the commit
+of the work tree (marked ``-dirty`` where the work tree differs from it,
+untracked files included), and the sha256 of the 7_eco database and of
+the final DEF. A reader ties the views to the signed-off layout by
+matching the GDS and DEF checksums with the inputs listed in the
+sign-off report. In run 6 the GDS view and the final GDS that sign-off
+read have the same checksum, and so do the final DEF and its input.
 
-The macros' Liberty is typical only. Their paths are timed at SS and FF
-from the typical tables with a 10% derate, and their power adds the
-specified 2.5 mW a 256x64 and 4.0 mW a 256x128 to the Liberty figures.
-Every figure that rests on the macro Liberty is an estimate. This covers
-the macro path slack and hold, the block's power and rail current, its
-IR drop, and the arcs of the block Liberty that pass through a macro.
+The view check confirms the following. Every file exists. The LEF and
+every Liberty hold every port of the netlist with its direction. Every
+signal pin lies on its edge, layer and span of section 2.1. The supply
+pins lie on M7 at the north and south edges only, with as many pins on
+each edge. M1 to M7 are obstructed over the die, and no layer above M7
+is.
+The GDS has one top cell, no shape on V7, M8, V8, M9 or V9, and a layout
+for every cell but the two black-box macros. The kit scripts equal the
+committed ones, and the manifest lists every view with its present
+checksum. The clock-to-output and minimum period fall from SS to TT to
+FF on every arc. Run 6 built its views before the manifest, the kit
+copies and the LEF, GDS and manifest parts of the check existed, and
+those parts were run on a copy of run 6's views only.
 
-The kit's behavioral model of these macros ORs write data into the array
+8.2 Timing model
+----------------
+
+Each Liberty model holds the pins of the block with their capacitance,
+the setup and hold of every input against its clock, the clock-to-output
+of every output, the minimum period and pulse width of clk and pclk, and
+the clock tree path tables of section 3. Its minimum periods are as
+follows.
+
+======  ==============  ==================  ===================  ===
+Corner  Conditions      clk minimum (ps)    pclk minimum (ps)    Run
+======  ==============  ==================  ===================  ===
+SS      0.63 V, 100 C   922.4               632.8                6
+TT      0.70 V, 25 C    675.7               452.7                6
+FF      0.77 V, 0 C     546.5               351.9                6
+======  ==============  ==================  ===================  ===
+
+The model leaves out the following, and the chip must allow for it:
+
+* The macros have typical Liberty only. Their paths are timed at SS and
+  FF from the typical tables with a 10% derate, so every arc that passes
+  through a macro is an estimate.
+* The derived kit gives one set of RC rules, so the slow and fast
+  corners share it. The three SPEF files come from the same extraction
+  and differ only in rounding, and the corners differ in their cells
+  alone.
+* The model has no power data. The rail current of section 5.2 stands in
+  for it.
+* The handshake bounds between clk and pclk, which the constraints write
+  with ``-to``, are not in the model, so its arcs on those paths are
+  tighter than the block.
+* The model is of the func mode. Shift timing is given by the SDC of the
+  shift mode.
+
+The Liberty is written without the driving cells of the block
+constraints, so that a top-level design sees the true clock-to-output at
+every corner.
+
+8.3 Simulation models
+---------------------
+
+The kit's behavioral model of the macros ORs write data into the array
 and drives X when ce_in is low. Simulations of the block must use the
 project's own macro models, which write plainly, and not the kit's.
