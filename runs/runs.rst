@@ -8,9 +8,11 @@ Rhea-ATU runs
 
 Each row is one run of the flow from the commit named. WNS and TNS are
 setup at SS in the functional mode, hold is the worst hold slack at FF,
-overflow is the global-route overflow in edges, DRC the router's marker
-count, and area the synthesized cell area. All runs used
-MISS_QUEUE_DEPTH 16.
+overflow is the global-route overflow in gcell edges, DRC the router's
+marker count, and area the synthesized cell area. All runs used
+MISS_QUEUE_DEPTH 16. For a routed run the overflow is that of the global
+routes that detailed routing started from, against the derated
+capacity. The worst area and its layers are in the run's record.
 
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -19,14 +21,21 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 2      fc78e9d  placement        +8.5      0         \-         548       \-     15,211
 3      fc78e9d  routed, final    +5.6      0         +3.8       \-        0      15,211
 4      f5e5ae8  whole sign-off   +24.8     0         +4.0       \-        0      15,211
-5      319de0f  whole sign-off   +28.4     0         +6.2       \-        0      15,205
-6      b45d123  make signoff     +28.4     0         +6.2       \-        0      15,205
+5      319de0f  whole sign-off   +28.4     0         +6.2       2,730     0      15,205
+6      b45d123  make signoff     +28.4     0         +6.2       2,730     0      15,205
+7      17f86e1  make signoff     +28.4     0         +6.2       2,730     0      15,205
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
-Runs 1 to 3 give the flow's own figures, runs 4 to 6 those of the
-sign-off command on the routed layout.
+Runs 1 to 3 give the flow's own figures, runs 4 to 7 those of the
+sign-off command on the routed layout. The route logs of runs 3 and 4
+were not kept, so their overflow is not known. Runs 5, 6 and 7 share one
+layout, and their overflow of 2,730 edges (3,061 tracks, no edge short
+of real tracks) is read from the route log of run 6 and by
+``make congestion`` in run 7. Run 7 is the first with the die fixed at
+the frozen outline.
 
 The records of the runs that decided something are
-``2026-12-22-trial-placement.rst`` (runs 1 and 2) and
-``2026-12-22-first-route.rst`` (run 3) and
-``2026-12-22-whole-signoff.rst`` (runs 4 to 6).
+``2026-12-22-trial-placement.rst`` (runs 1 and 2),
+``2026-12-22-first-route.rst`` (run 3),
+``2026-12-22-whole-signoff.rst`` (runs 4 to 6) and
+``2026-12-22-frozen-outline.rst`` (run 7).
