@@ -228,7 +228,7 @@ follows.
 The reviews also recomputed the following and found them correct:
 
 * the pin counts per edge (164 west, 168 east, 124 north, 127 south),
-  all at 0.9 um pitch or wider
+  all at a mean of 0.9 um pitch or wider over the edge
 * the macro area of 8,427 um2, 30% of the core
 * the tag and data word formats (19 + 6 + 7 = 32 and 57 + 7 = 64 bits)
   and their SEC-DED codes

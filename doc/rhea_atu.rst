@@ -422,16 +422,18 @@ the tap distance.
 
 Each interface sits on one edge, with its pins grouped next to the
 region that uses them. The pin table is in the Rhea-ATU integration
-notes, section 2. The pitch on each edge follows from its pin count.
+notes, section 2. The pin placer packs each group at two tracks
+(0.096 um) or more, so the mean pitch below, taken over the whole edge
+of the frozen outline, only shows how much edge is left.
 
-=====  ====  ===========  ==========
-Edge   Pins  Length (um)  Pitch (um)
-=====  ====  ===========  ==========
-West   164   152          0.93
-East   168   152          0.90
-North  124   183          1.48
-South  127   183          1.44
-=====  ====  ===========  ==========
+=====  ====  =====  ===========  ===============
+Edge   Pins  Layer  Length (um)  Mean pitch (um)
+=====  ====  =====  ===========  ===============
+West   164   M4     159.6        0.97
+East   168   M4     159.6        0.95
+North  124   M5     191.6        1.55
+South  127   M5     191.6        1.51
+=====  ====  =====  ===========  ===============
 
 6.4 Placement
 -------------
