@@ -238,6 +238,34 @@ On uniformly hashed addresses over a working set of 1,024 keys, after
 warm-up and with both response ports always ready, the unit sustains at
 least 1.4 translations a cycle over both ports together.
 
+5.1 Replays of the two ports
+----------------------------
+
+A request that must look its key up again, or that found its bank busy
+with earlier requests, waits in its request entry and is later sent to
+the bank as a replay. The waiters of a fill, a miss that found the miss
+queue full and the requests held by a migration all replay in this way.
+Each port offers each bank one replay at a time, and the bank takes the
+two ports' replays in turn. While a replay of one port waits for a bank,
+the bank grants at most one replay of the other port ahead of it,
+however many replays the other port keeps waiting. A replay that a port
+offers is therefore granted at the first or second replay grant of its
+bank.
+
+Requests of both ports that wait on one fill are released at the same
+edge. When a port has no other request outstanding and its response
+port is ready, at most one of the other port's requests that waited on
+the same fill is answered before it.
+
+5.2 Installs of one bank
+------------------------
+
+Each bank installs the fills that it has taken in round-robin order of
+their miss-queue entries. A taken fill is therefore installed after at
+most 15 other fill installs of its bank (MISS_QUEUE_DEPTH minus one), however
+many fills keep arriving for that bank. Its waiters then replay as
+section 5.1 describes.
+
 6 Misses, walks and fills
 =========================
 

@@ -13,6 +13,11 @@ package rhea_atu_model_pkg;
   localparam int TAG_COUNT        = 1024;
   localparam int ERROR_PRINT      = 20;
 
+  // Replays of the other port that a bank may grant ahead of a waiting replay
+  localparam int REPLAY_TURNS     = 1;
+  // Installs that a bank may take ahead of a taken fill
+  localparam int INSTALL_TURNS    = MISS_QUEUE_DEPTH - 1;
+
   // ---------------------------------------------------------------- random source
   // A private xorshift64* generator keeps every simulator on the same
   // sequence for a given seed.
@@ -239,6 +244,22 @@ package rhea_atu_model_pkg;
     key_t           pool_port1 [$];
     int             bounds_percent;
 
+    // waiters of one fill, and the other port's answered before turn_port's
+    bit             turn_valid;
+    int             turn_key;
+    int             turn_port;
+    int             turn_from;
+    int             turn_passed;
+    int             turn_answered [2];
+
+    // a watched fill, the later fills of its bank, and those answered first
+    bit             install_watch;
+    int             install_key;
+    bit             install_seen;
+    bit             install_answered;
+    bit             install_later [int];
+    int             install_passed;
+
     function new();
       now                         = 0;
       errors                      = 0;
@@ -263,6 +284,8 @@ package rhea_atu_model_pkg;
       epoch_from                  = NEVER;
       epoch_watch                 = '0;
       bounds_percent              = 0;
+      turn_valid                  = 1'b0;
+      install_watch               = 1'b0;
       foreach (job_committed[job]) job_committed[job] = '0;
       for (int epoch = 0; epoch < 4; epoch++) begin
         elements[epoch]     = 0;
@@ -469,6 +492,8 @@ package rhea_atu_model_pkg;
       end
       retire_all(now);
       held_valid                  = 1'b0;
+      turn_valid                  = 1'b0;
+      install_watch               = 1'b0;
       fill_dropped_expected       = 0;
       completion_dropped_expected = 0;
       last_progress               = now;
@@ -621,6 +646,9 @@ package rhea_atu_model_pkg;
         owed[got.epoch]++;
       end
 
+      replay_turn(record);
+      install_turn(record);
+
       latency = now - record.accept_time;
       for (int extra = 1; extra <= 3; extra++) begin
         if (record.accept_time >= slow_from && latency >= HIT_LATENCY + extra && slow_accept[port][extra] < 0) begin
@@ -641,6 +669,93 @@ package rhea_atu_model_pkg;
           end
         end
       end
+    endfunction
+
+    // ---------------------------------------------------------------- replay order between the ports
+    // A bank takes the two ports' replays in turn, so it grants at most
+    // REPLAY_TURNS replays of one port ahead of a waiting replay of the
+    // other. The model has no cycle timing and sees that order only in the
+    // responses to requests that waited on one fill, which both ports
+    // release at one edge. The watched port must have no other request
+    // outstanding, and its response port must be always ready.
+    function void watch_replay_turns(key_t key, int port);
+      turn_valid       = 1'b1;
+      turn_key         = int'(key);
+      turn_port        = port;
+      turn_from        = now;
+      turn_passed      = 0;
+      turn_answered[0] = 0;
+      turn_answered[1] = 0;
+    endfunction
+
+    function void replay_turn(request_record record);
+      if (!turn_valid || record.accept_time >= turn_from) return;
+      if (int'(request_key(record.address, record.job, record.entries[0])) != turn_key) return;
+      if (record.port != turn_port && turn_answered[turn_port] == 0) begin
+        turn_passed++;
+        if (turn_passed == REPLAY_TURNS + 1) begin
+          fail($sformatf("port %0d replay passed over by %0d replays of port %0d that waited on the same fill, at most %0d allowed",
+                         turn_port, turn_passed, 1 - turn_port, REPLAY_TURNS));
+        end
+      end
+      turn_answered[record.port]++;
+    endfunction
+
+    // Ends the watch and returns how often the watched waiter was passed over
+    function int replay_turns_end(int waiters [2]);
+      turn_valid = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        if (turn_answered[port] != waiters[port]) begin
+          fail($sformatf("%0d of %0d waiters of port %0d answered after the fill", turn_answered[port], waiters[port], port));
+        end
+      end
+      return turn_passed;
+    endfunction
+
+    // ---------------------------------------------------------------- install order of one bank
+    // A bank takes its installs in round-robin order of the miss-queue
+    // entries, so at most INSTALL_TURNS other fills are installed ahead of
+    // a taken fill. Its waiter may then follow REPLAY_TURNS replays of the
+    // other port, and up to INSTALL_TURNS + REPLAY_TURNS fills taken after
+    // it may have their waiter answered first. The watched port must have
+    // no other request outstanding, and no fill may be stale or faulty.
+    function void watch_install_turns(key_t key);
+      install_watch    = 1'b1;
+      install_key      = int'(key);
+      install_seen     = 1'b0;
+      install_answered = 1'b0;
+      install_passed   = 0;
+      install_later.delete();
+    endfunction
+
+    function void fill_taken(key_t key);
+      if (!install_watch || install_answered) return;
+      if (int'(key) == install_key) install_seen = 1'b1;
+      else if (install_seen && key_bank(key) == key_bank(key_t'(install_key))) install_later[int'(key)] = 1'b1;
+    endfunction
+
+    function void install_turn(request_record record);
+      int key;
+      if (!install_watch || install_answered) return;
+      key = int'(request_key(record.address, record.job, record.entries[0]));
+      if (key == install_key) begin
+        install_answered = 1'b1;
+      end else if (install_later.exists(key)) begin
+        install_later.delete(key);
+        install_passed++;
+        if (install_passed == INSTALL_TURNS + REPLAY_TURNS + 1) begin
+          fail($sformatf("fill of job %0d vnode %05h passed over by %0d fills of its bank taken after it, at most %0d allowed",
+                         install_key >> 20, install_key & 32'hfffff, install_passed, INSTALL_TURNS + REPLAY_TURNS));
+        end
+      end
+    endfunction
+
+    // Ends the watch and returns how many later fills went first
+    function int install_turns_end();
+      install_watch = 1'b0;
+      if (!install_seen) fail("the watched fill was never taken");
+      if (!install_answered) fail("the waiter of the watched fill was never answered");
+      return install_passed;
     endfunction
 
     // ---------------------------------------------------------------- walks and completions

@@ -613,12 +613,61 @@ module rhea_atu_tb;
     send(1, both);
     drain();
 
+    // replay turns in each bank, with each port keeping replays waiting
+    for (int bank = 0; bank < 2; bank++) begin
+      replay_turns(1'(bank), 1);
+      replay_turns(1'(bank), 0);
+    end
+
     if (model.latency_measured == 0) model.fail("no conflict-free hit was measured");
     $display("conflict-free hits measured: %0d", model.latency_measured);
     $display("FIGURE hit_latency_cycles %0d", model.latency_max);
     reg_write(REG_CONTROL, 32'h1);
     reg_write(REG_SCRUB_INTERVAL, 32'h400);
     finish_test(1'b0);
+  endtask
+
+  // The busy port's requests wait on two held fills, first and shared,
+  // and the other port has one request waiting on shared. Shared is
+  // released while the busy port still replays the waiters of first, so
+  // the lone waiter meets a port that keeps replays waiting.
+  localparam int FIRST_WAITERS  = 10;
+  localparam int SHARED_WAITERS = 5;
+
+  task automatic replay_turns(input bit bank, input int busy);
+    key_t first;
+    key_t shared;
+    int   lone;
+    int   waiters [2];
+    int   passed;
+    lone   = 1 - busy;
+    first  = key_in_set(bank, 8'h50 + 8'(4 * busy), 12'h5c1);
+    shared = key_in_set(bank, 8'h52 + 8'(4 * busy), 12'h5c3);
+    u_walker.hold(first, 1'b1);
+    u_walker.hold(shared, 1'b1);
+    @(negedge clk);
+    send(lone, shared);
+    for (int copy = 0; copy < FIRST_WAITERS; copy++) send(busy, first);
+    for (int copy = 0; copy < SHARED_WAITERS; copy++) send(busy, shared);
+    wait_walks(first, 1);
+    wait_walks(shared, 1);
+    cycles(40);
+
+    waiters[busy] = SHARED_WAITERS;
+    waiters[lone] = 1;
+    model.watch_replay_turns(shared, lone);
+    @(negedge clk);
+    u_walker.hold(first, 1'b0);
+    cycles(2);
+    u_walker.hold(shared, 1'b0);
+    drain();
+    passed = model.replay_turns_end(waiters);
+    if (model.walks_for(first) != 1 || model.walks_for(shared) != 1) begin
+      model.fail($sformatf("replay turns in bank %0d: %0d and %0d walks for two merged keys",
+                           bank, model.walks_for(first), model.walks_for(shared)));
+    end
+    $display("replay turns in bank %0d: port %0d answered after %0d of port %0d's %0d waiters",
+             bank, lone, passed, busy, SHARED_WAITERS);
   endtask
 
   // ---------------------------------------------------------------- misses, merges, faults, dropped fills
@@ -676,10 +725,68 @@ module rhea_atu_tb;
     streams(1'b0);
     drain();
     test_release_edge();
+    test_install_turns();
     finish_test(1'b0);
     if (model.status_count[1] == 0 || model.status_count[2] == 0 || model.status_count[3] == 0) begin
       model.fail("the run gave no status 1, 2 or 3 response");
     end
+  endtask
+
+  // The lone fill takes the last miss-queue entry and is held while port 1
+  // streams cold keys of bank 0 through the other 15 with a fast walker,
+  // so that the bank's installs queue up. Released there, it must not be
+  // passed over by more installs than the round-robin order allows.
+  localparam int STREAM_KEYS = 120;
+
+  task automatic test_install_turns();
+    key_t key;
+    key_t lone;
+    int   passed;
+    int   waited;
+    u_walker.delay_min     = 1;
+    u_walker.delay_max     = 3;
+    u_walker.ready_percent = 100;
+    u_rsp0.ready_percent   = 100;
+    u_rsp1.ready_percent   = 100;
+
+    u_walker.hold_all = 1'b1;
+    waited            = 0;
+    for (int index = 0; index < MISS_QUEUE_DEPTH - 1; index++) begin
+      do key = fresh_key(); while (key_bank(key) != 1'b0);
+      send(1, key);
+    end
+    while (u_walker.walks_out() < MISS_QUEUE_DEPTH - 1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    do lone = fresh_key(); while (key_bank(lone) != 1'b0);
+    u_walker.hold(lone, 1'b1);
+    send(0, lone);
+    wait_walks(lone, 1);
+    if (u_walker.walks[u_walker.walks.size() - 1].id != 5'(MISS_QUEUE_DEPTH - 1)) begin
+      model.fail($sformatf("lone key took miss-queue entry %0d, expected the last", u_walker.walks[u_walker.walks.size() - 1].id));
+    end
+
+    for (int index = 0; index < STREAM_KEYS; index++) begin
+      do key = fresh_key(); while (key_bank(key) != 1'b0);
+      send(1, key);
+    end
+    u_walker.hold_all = 1'b0;
+    cycles(300);
+
+    model.watch_install_turns(lone);
+    u_walker.hold(lone, 1'b0);
+    waited = 0;
+    while (!model.install_answered && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    passed = model.install_turns_end();
+    if (u_req1.idle()) model.fail("the stream of port 1 ended before the lone key was answered");
+    drain();
+    $display("install turns: %0d fills of bank 0 taken after the lone fill were answered first", passed);
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 24;
   endtask
 
   // A second request of a missing key is accepted at each offset from -6

@@ -168,6 +168,7 @@ module rhea_atu_tb_walker (
       foreach (walks[index]) begin
         if (walks[index].serial == presented_serial) begin
           if (walks[index].unmatched) model.fill_dropped_expected++;
+          else model.fill_taken(walks[index].key);
           walks.delete(index);
           break;
         end
