@@ -17,9 +17,9 @@ outline was frozen with the RTL. The port behaviour is given in the
 Rhea-ATU interface specification and the implementation in the Rhea-ATU
 block specification.
 
-The block is signed off. Every measured figure below comes from run 6,
-the whole sign-off run on a clean checkout at commit b45d123, or from
-the project's own checks in the same build. Each table of figures names
+This is release 1.0. Every measured figure below comes from run 8, the
+release run on a clean checkout at commit c71e5bf, or from the
+project's own checks in the same build. Each table of figures names
 its run in its last column.
 
 2 Pins
@@ -32,7 +32,7 @@ Each interface sits on one edge, next to the logic that serves it.
 Signal pins are on M4 on the west and east edges and on M5 on the north
 and south edges, because M7 on the north and south edges carries the
 supply pins. Positions are pin centres in um from the lower-left corner
-of the block in R0, read from the LEF of run 6. The budget is the
+of the block in R0, read from the LEF of run 8. The budget is the
 external delay that the chip may use on each side of the boundary,
 counted from the mean clock arrival at the registers of the block
 (section 3). The pins are placed as follows.
@@ -40,20 +40,20 @@ counted from the mean clock arrival at the registers of the block
 =================  ====================  =====  =====  ====  =====================  =====  ===========  ===
 Interface          Ports                 Edge   Layer  Pins  Position (um)          Clock  Budget (ps)  Run
 =================  ====================  =====  =====  ====  =====================  =====  ===========  ===
-Requests 0         ``req0_*``            West   M4     82    y 80.307 to 128.787    clk    380          6
-Requests 1         ``req1_*``            West   M4     82    y 13.683 to 74.163     clk    380          6
-Responses 0        ``rsp0_*``            East   M4     84    y 80.307 to 157.491    clk    425          6
-Responses 1        ``rsp1_*``            East   M4     84    y 2.067 to 79.251      clk    425          6
-Walk request       ``fill_req_*``        North  M5     33    x 102.864 to 178.704   clk    470          6
-Fill               ``fill_rsp_*``        North  M5     91    x 100.944 to 181.008   clk    470          6
-Completions        ``cpl0_*, cpl1_*``    South  M5     8     x 101.040 to 136.176   clk    330          6
-APB                ``paddr`` to          South  M5     81    x 12.048 to 162.960    pclk   4,000        6
+Requests 0         ``req0_*``            West   M4     82    y 80.307 to 128.787    clk    380          8
+Requests 1         ``req1_*``            West   M4     82    y 13.683 to 74.163     clk    380          8
+Responses 0        ``rsp0_*``            East   M4     84    y 80.307 to 157.491    clk    425          8
+Responses 1        ``rsp1_*``            East   M4     84    y 2.067 to 79.251      clk    425          8
+Walk request       ``fill_req_*``        North  M5     33    x 102.864 to 178.704   clk    470          8
+Fill               ``fill_rsp_*``        North  M5     91    x 100.944 to 181.008   clk    470          8
+Completions        ``cpl0_*, cpl1_*``    South  M5     8     x 101.040 to 136.176   clk    330          8
+APB                ``paddr`` to          South  M5     81    x 12.048 to 162.960    pclk   4,000        8
                    ``pslverr``
-Scan data          ``scan_in``,          South  M5     32    x 12.240 to 189.552    both   330          6
+Scan data          ``scan_in``,          South  M5     32    x 12.240 to 189.552    both   330          8
                    ``scan_out``
-Clocks, resets     clk, rst_n, pclk,     South  M5     4     Below                  \-     \-           6
+Clocks, resets     clk, rst_n, pclk,     South  M5     4     Below                  \-     \-           8
                    presetn
-Test controls      scan_en, test_mode    South  M5     2     Below                  \-     \-           6
+Test controls      scan_en, test_mode    South  M5     2     Below                  \-     \-           8
 =================  ====================  =====  =====  ====  =====================  =====  ===========  ===
 
 The edges hold 164 pins west, 168 east, 124 north and 127 south, 583 in
@@ -65,17 +65,17 @@ functional operation, and ``scan_in[15]`` and ``scan_out[15]`` belong to
 pclk.
 
 The clock, reset and test pins stand alone on the south edge, at the
-positions below (run 6).
+positions below (run 8).
 
 =========  =====  =====  =============  ===
 Pin        Edge   Layer  x (um)         Run
 =========  =====  =====  =============  ===
-clk        South  M5     3.984          6
-rst_n      South  M5     6.000          6
-test_mode  South  M5     46.416         6
-presetn    South  M5     47.856         6
-scan_en    South  M5     98.928         6
-pclk       South  M5     147.216        6
+clk        South  M5     3.984          8
+rst_n      South  M5     6.000          8
+test_mode  South  M5     46.416         8
+presetn    South  M5     47.856         8
+scan_en    South  M5     98.928         8
+pclk       South  M5     147.216        8
 =========  =====  =====  =============  ===
 
 2.2 Pin shapes
@@ -113,9 +113,9 @@ the simulator by ``make scan-shift``, as follows.
 ===============================  =====  =====  =======  ===
 Chains                           Clock  Flops  Inverts  Run
 ===============================  =====  =====  =======  ===
-0 to 2, 4 to 10 and 12 to 14     clk    675    yes      6
-3 and 11                         clk    676    no       6
-15                               pclk   89     yes      6
+0 to 2, 4 to 10 and 12 to 14     clk    675    yes      8
+3 and 11                         clk    676    no       8
+15                               pclk   89     yes      8
 ===============================  =====  =====  =======  ===
 
 The chains hold 10,216 scan flops. The four synchronizer flops of the
@@ -138,12 +138,12 @@ arrival give the following.
 ======  =====  ========  ========  =========  =========  ===
 Corner  Clock  Min (ps)  Max (ps)  Skew (ps)  Mean (ps)  Run
 ======  =====  ========  ========  =========  =========  ===
-SS      clk    265.2     318.7     53.5       256.7      6
-TT      clk    198.2     239.8     41.7       192.6      6
-FF      clk    159.0     195.3     36.3       157.0      6
-SS      pclk   73.0      75.3      2.3        66.7       6
-TT      pclk   52.8      57.0      4.2        48.9       6
-FF      pclk   42.0      47.1      5.0        39.5       6
+SS      clk    265.2     318.7     53.5       256.7      8
+TT      clk    198.2     239.8     41.7       192.6      8
+FF      clk    159.0     195.3     36.3       157.0      8
+SS      pclk   73.0      75.3      2.3        66.7       8
+TT      pclk   52.8      57.0      4.2        48.9       8
+FF      pclk   42.0      47.1      5.0        39.5       8
 ======  =====  ========  ========  =========  =========  ===
 
 The chip clock tree must deliver clk to each instance early by the
@@ -174,7 +174,7 @@ directly. The block starts up as follows.
    fourth when the release falls close to an edge.
 3. The main domain clears both tag memories (256 cycles) and then
    raises reqN_ready, fill_rsp_ready and cplN_ready. In the four-state
-   reset simulation of run 6 (``make reset-x``) they rose 260 clk cycles
+   reset simulation of run 8 (``make reset-x``) they rose 260 clk cycles
    after the release. A transfer in the first cycle in which a ready is
    high is taken.
 4. The APB side answers ID and DOMAIN at once. Accesses to the other
@@ -196,7 +196,7 @@ section 10.
 
 From the second rising edge of its clock after a reset falls, and until
 the domain has left reset, the outputs of that domain are held as
-follows. The four-state reset simulation of run 6 found every ready
+follows. The four-state reset simulation of run 8 found every ready
 and valid output and pready known and low while both resets were
 asserted.
 
@@ -225,14 +225,14 @@ an APB access in progress is abandoned.
 VDD and VSS enter only as M7 pins at both ends of every M7 strap, on the
 north and south edges. Each pin is 0.544 um wide and 1.08 um deep, from
 the die edge to the core. The strap positions are as follows, with x the
-left edge of the first pin in um (run 6).
+left edge of the first pin in um (run 8).
 
 ===========  =======  =======  ==========  =====  ===
 Region       VDD x    VSS x    Pitch (um)  Pairs  Run
 ===========  =======  =======  ==========  =====  ===
-West         2.416    6.256    7.680       6      6
-Bank span    46.768   48.240   2.944       41     6
-East         171.312  183.856  \-          1      6
+West         2.416    6.256    7.680       6      8
+Bank span    46.768   48.240   2.944       41     8
+East         171.312  183.856  \-          1      8
 ===========  =======  =======  ==========  =====  ===
 
 Each net therefore has 48 pins on the north edge and 48 on the south
@@ -251,17 +251,17 @@ of the macro columns (x = 46.6 and 165.6 um).
 ======  =====  ==========  ==========  ==========  ==========  ===
 Rail    Edge   West (mA)   Banks (mA)  East (mA)   Total (mA)  Run
 ======  =====  ==========  ==========  ==========  ==========  ===
-VDD     North  5.87        44.02       1.76        51.65       6
-VDD     South  5.42        49.97       2.32        57.71       6
-VSS     North  6.74        44.63       3.26        54.64       6
-VSS     South  5.62        45.96       3.12        54.71       6
+VDD     North  5.87        44.02       1.76        51.65       8
+VDD     South  5.42        49.97       2.32        57.71       8
+VSS     North  6.74        44.63       3.26        54.64       8
+VSS     South  5.62        45.96       3.12        54.71       8
 ======  =====  ==========  ==========  ==========  ==========  ===
 
 The total is 109.35 mA on each rail, 76.54 mW at 0.7 V, of which the
 macros draw 57.94 mW. The largest current through one pin is 2.32 mA on
 VDD and 1.79 mA on VSS. The macro power rests on the typical-only macro
 Liberty and is an estimate. The block specification budgets 126 mA a
-rail (section 8.2), about 15% above run 6, and the chip grid should
+rail (section 8.2), about 15% above run 8, and the chip grid should
 carry that budget, split between the edges as above.
 
 5.3 IR budget
@@ -278,8 +278,8 @@ rest of the chip budget to the chip grid, as follows.
 Item                                        VDD                  VSS                  Run
 ==========================================  ===================  ===================  ===
 Limit of the block, from its M7 pins        3.0% (21.0 mV)       3.0% (21.0 mV)       \-
-Static drop of the block, sign-off          1.76% (12.3 mV)      1.80% (12.6 mV)      6
-Worst point, x and y in um                  157.2, 80.0          157.2, 79.6          6
+Static drop of the block, sign-off          1.76% (12.3 mV)      1.80% (12.6 mV)      8
+Worst point, x and y in um                  157.2, 80.0          157.2, 79.6          8
 Left to the chip grid, supply to pins       chip budget - 3.0%   chip budget - 3.0%   \-
 ==========================================  ===================  ===================  ===
 
@@ -402,7 +402,7 @@ of the work tree (marked ``-dirty`` where the work tree differs from it,
 untracked files included), and the sha256 of the 7_eco database and of
 the final DEF. A reader ties the views to the signed-off layout by
 matching the GDS and DEF checksums with the inputs listed in the
-sign-off report. In run 6 the GDS view and the final GDS that sign-off
+sign-off report. In run 8 the GDS view and the final GDS that sign-off
 read have the same checksum, and so do the final DEF and its input.
 
 The view check confirms the following. Every file exists. The LEF and
@@ -415,9 +415,8 @@ The GDS has one top cell, no shape on V7, M8, V8, M9 or V9, and a layout
 for every cell but the two black-box macros. The kit scripts equal the
 committed ones, and the manifest lists every view with its present
 checksum. The clock-to-output and minimum period fall from SS to TT to
-FF on every arc. Run 6 built its views before the manifest, the kit
-copies and the LEF, GDS and manifest parts of the check existed, and
-those parts were run on a copy of run 6's views only.
+FF on every arc. Run 8 built the views, the kit copies and the manifest
+and ran every part of the check, with no failure.
 
 8.2 Timing model
 ----------------
@@ -431,9 +430,9 @@ follows.
 ======  ==============  ==================  ===================  ===
 Corner  Conditions      clk minimum (ps)    pclk minimum (ps)    Run
 ======  ==============  ==================  ===================  ===
-SS      0.63 V, 100 C   922.4               632.8                6
-TT      0.70 V, 25 C    675.7               452.7                6
-FF      0.77 V, 0 C     546.5               351.9                6
+SS      0.63 V, 100 C   922.4               632.8                8
+TT      0.70 V, 25 C    675.7               452.7                8
+FF      0.77 V, 0 C     546.5               351.9                8
 ======  ==============  ==================  ===================  ===
 
 The model leaves out the following, and the chip must allow for it:
@@ -445,6 +444,11 @@ The model leaves out the following, and the chip must allow for it:
   corners share it. The three SPEF files come from the same extraction
   and differ only in rounding, and the corners differ in their cells
   alone.
+* The SPEF and the timing models come from the project's extraction,
+  which gives about 12% more wire capacitance than the sign-off
+  command's. Inside the block this reads 10 ps worse at SS (worst setup
+  +18.6 ps against +28.4 ps in run 8), so the views err on the safe
+  side.
 * The model has no power data. The rail current of section 5.2 stands in
   for it.
 * The handshake bounds between clk and pclk, which the constraints write

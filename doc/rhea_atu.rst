@@ -683,7 +683,7 @@ targets that it does not measure. The targets and their planned figures
 are as follows.
 
 ============================  ============  ==========  ==================  ===================================
-Target                        Limit         Planned     Run 5               Measured by
+Target                        Limit         Planned     Run 8               Measured by
 ============================  ============  ==========  ==================  ===================================
 Setup slack, func             >= 0          >= 0        +28.4 ps (SS)       sign-off slack, both modes
 Hold slack, func              >= 0          >= 0        +6.2 ps (FF)        sign-off slack, both modes
@@ -696,25 +696,28 @@ Static IR drop, each rail     <= 3%         <= 2.5% at  2.41% placed,       own 
 M7 track share                <= 30%        29%         29.18%              own script
 M6 track share                <= 12%        10%         11.50%              own script
 SLVT share of cells           <= 28%        < 25%       19.6%               own script
-Utilization                   52% start     52.4%       52%                 own script, floorplan check
+Die area (um2)                <= 30,581     30,581      30,581              sign-off goal, floorplan check
+Utilization at the floorplan  <= 53%        52.4%       52.01%              floorplan stage, floorplan check
 Shapes above M7 in the GDS    none          none        none                own script
 ============================  ============  ==========  ==================  ===================================
 
-Run 5 of the run table is the whole sign-off run at commit 319de0f,
-with the flow's own scripts run on the same layout.
+Run 8 of the run table is the release run at commit c71e5bf, with the
+flow's own scripts run on the same layout.
 
 The project's own scripts also run a scan shift simulation through every
 chain, a four-state simulation of the reset in which no control output
 is unknown, and a check that the derived kit differs from the installed
 one only by the removed layers. The block is one flat level, so there is
 no hierarchy to time flat. The two protocol models, one of the messages
-and one of the pipeline, run outside CI with ``make model``.
+and one of the pipeline, run outside CI with ``make model`` and in
+every release run.
 
 CI runs the sign-off groups lock, design, bench, coverage and mutants,
 the flow through global placement with an equivalence proof of its last netlist against
 the RTL, the sign-off early check on the placed design and the floorplan
 check. ``make signoff`` rebuilds the block from a clean checkout to GDS
-and runs every check. Figures that rest on the typical-only macro
+and runs every check, and ``make release`` does the same under the
+sign-off command's release bars, with the protocol models. Figures that rest on the typical-only macro
 Liberty are estimates (section 4.3).
 
 The RTL is frozen at commit 38c89fd. A later RTL change needs a reason

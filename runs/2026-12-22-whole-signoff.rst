@@ -2,9 +2,9 @@
 .. 2026-12-22-whole-signoff.rst  First whole sign-off runs in both modes
 .. ------------------------------------------------------------------
 
-====================================
+=====================================
 First whole sign-off runs, both modes
-====================================
+=====================================
 
 1 Runs
 ======

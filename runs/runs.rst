@@ -24,18 +24,21 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 5      319de0f  whole sign-off   +28.4     0         +6.2       2,730     0      15,205
 6      b45d123  make signoff     +28.4     0         +6.2       2,730     0      15,205
 7      17f86e1  make signoff     +28.4     0         +6.2       2,730     0      15,205
+8      c71e5bf  make release     +28.4     0         +6.2       2,730     0      15,205
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
-Runs 1 to 3 give the flow's own figures, runs 4 to 7 those of the
+Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
 sign-off command on the routed layout. The route logs of runs 3 and 4
-were not kept, so their overflow is not known. Runs 5, 6 and 7 share one
-layout, and their overflow of 2,730 edges (3,061 tracks, no edge short
-of real tracks) is read from the route log of run 6 and by
-``make congestion`` in run 7. Run 7 is the first with the die fixed at
-the frozen outline.
+were not kept, so their overflow is not known. Runs 5 to 8 share one
+layout, and their overflow of 2,730 edges (3,061 tracks, no
+edge short of real tracks) is read from the route log of run 6 and by
+``make congestion`` in runs 7 and 8. Run 7 is the first with the die
+fixed at the frozen outline, and run 8 is release 1.0, made under the
+sign-off command's release bars.
 
 The records of the runs that decided something are
 ``2026-12-22-trial-placement.rst`` (runs 1 and 2),
 ``2026-12-22-first-route.rst`` (run 3),
-``2026-12-22-whole-signoff.rst`` (runs 4 to 6) and
-``2026-12-22-frozen-outline.rst`` (run 7).
+``2026-12-22-whole-signoff.rst`` (runs 4 to 6),
+``2026-12-22-frozen-outline.rst`` (run 7) and
+``2026-12-22-release-1.0.rst`` (run 8).
