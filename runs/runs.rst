@@ -36,6 +36,23 @@ edge short of real tracks) is read from the route log of run 6 and by
 fixed at the frozen outline, and run 8 is release 1.0, made under the
 sign-off command's release bars.
 
+The global routes that detailed routing started from are given for
+every routed run from run 5 on in the table below. Overflow counts
+tracks over the derated capacity, and no run had an edge short of real
+tracks. The router reports overflow by layer for the whole die and
+only a direction for each gcell, so the layers given for the worst
+area are those of its overflowing direction that carry the most
+overflow die-wide.
+
+=====  ===============  ===========================  ======  =====================
+Run    Overflow         Worst area (um)              Fill    Layers
+=====  ===============  ===========================  ======  =====================
+5      3,061 on 2,730   (169.9, 95.8) (172.1, 98.0)  116 %   vertical, M3 and M7
+6      3,061 on 2,730   (169.9, 95.8) (172.1, 98.0)  116 %   vertical, M3 and M7
+7      3,061 on 2,730   (169.9, 95.8) (172.1, 98.0)  116 %   vertical, M3 and M7
+8      3,061 on 2,730   (169.9, 95.8) (172.1, 98.0)  116 %   vertical, M3 and M7
+=====  ===============  ===========================  ======  =====================
+
 The records of the runs that decided something are
 ``2026-12-22-trial-placement.rst`` (runs 1 and 2),
 ``2026-12-22-first-route.rst`` (run 3),
