@@ -7,7 +7,7 @@ include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all test kit kit-check synth floorplan floorplan-selftest place ci-flow picture equiv equiv-routed \
-        early function cts route congestion final views path-classes signoff release pin-current clean FORCE
+        early function cts route congestion final views path-classes signoff release pin-current drc-draws clean FORCE
 
 # ------------------------------------------------------------------
 # Folders and inputs
@@ -432,6 +432,26 @@ $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fi
 # Current entering at each edge, from the IR analysis of the whole run
 pin-current: $(SIGNOFF_DIR)/whole.verdict
 	python3 checks/pin_current.py $(REPORT_DIR)/floorplan.txt $(SIGNOFF_DIR)/whole/ir $(SIGNOFF_DIR)/whole_pin_current.txt
+
+# The sign-off DRC deck checks a draw of the die's windows. Further
+# draws on the same layout, each with its own seed, check more of them,
+# and the count gives the distinct windows that the draws and the whole
+# or release run covered on the grid of 20 x 16 windows.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+drc-draws: $(SIGNOFF_DIR)/drc_windows.txt
+
+$(DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_seed%.verdict): $(SIGNOFF_DIR)/drc_seed%.verdict: $(STAMP_DIR)/whole
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --seed $* --out $(SIGNOFF_DIR)/drc_seed$* \
+	    > $(SIGNOFF_DIR)/drc_seed$*.log 2>&1
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/drc_seed$*/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
+	@tail -1 $@
+
+$(SIGNOFF_DIR)/drc_windows.txt: $(DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_seed%.verdict) checks/drc_windows.py
+	$(PYTHON_EXE) checks/drc_windows.py 20 16 $(wildcard $(SIGNOFF_DIR)/release/drc $(SIGNOFF_DIR)/whole/drc) \
+	    $(DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_seed%/drc) > $@.new && mv $@.new $@
+	@tail -1 $@
 
 # ------------------------------------------------------------------
 # Continuous integration

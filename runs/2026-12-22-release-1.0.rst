@@ -200,14 +200,39 @@ Each rail carries 109.35 mA in all, 76.54 mW at 0.7 V.
 6 What was not checked
 ======================
 
-The sign-off DRC deck ran on 64 of the die's 320 windows of 10 um in
-the release run. Four more draws on the same build
-(``signoff run signoff/rhea_atu.toml --only drc --seed N``, N = 1 to 4,
-each with its own folder) passed as well, each on 64 windows. The draws
-overlap, and by the positions of their window files, counted once
-outside the flow, the five together covered about 155 distinct windows,
-so about half the die was not checked by the deck. The slow and fast
-corners share one set of RC rules, because the kit gives one. The SRAM Liberty is typical only,
+The sign-off DRC deck ran on 64 of the die's 320 windows (a grid of
+20 x 16) in the release run. Ten more draws on the same build
+(``signoff run signoff/rhea_atu.toml --only drc --seed N``, N = 1 to 10,
+each with its own folder and 2 or 3 threads, the commands that
+``make drc-draws`` now holds) passed as well, each on 64 windows.
+``checks/drc_windows.py`` placed every checked window on the grid by
+its grid vias and counted 209 distinct windows of the 320 over the
+eleven draws. The map shows the windows checked (#) and not checked
+(.), north at the top:
+
+::
+
+    .#######......##.##.
+    ########...#.######.
+    #####.####...###.###
+    #####.###.#.####.###
+    #####.###..#####.###
+    #####.####...###.###
+    #####.###...########
+    #####.####...#.#.###
+    #####.###.#..#######
+    #####.###....#######
+    #####..##.#..###.###
+    #####..##..#.##....#
+    #####...#....###..#.
+    ..#...###....###...#
+    ....#....#.#####.#..
+    .........#########..
+
+The draws seldom fall on the macro columns, where the black-box macros
+leave only the grid's straps and vias to check, and on parts of the
+south strip, so 111 windows were not checked by the deck. The slow and
+fast corners share one set of RC rules, because the kit gives one. The SRAM Liberty is typical only,
 so paths through a macro, the power and the IR drop are estimates, and
 the hand-off Liberty carries the same limits. Only static IR drop was
 analysed, without a dynamic or electromigration check. Hold at SS,

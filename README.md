@@ -92,9 +92,9 @@ records of runs 7 and 8.
   gives one, and the SRAM Liberty is typical only: paths through a
   macro, power and IR drop are estimates.
 - Sign-off's DRC deck runs on 64 of the die's 320 windows, drawn by the
-  command. Run 8 and four more draws (`--only drc --seed 1` to `4`) on
-  its layout passed on about 155 distinct windows; the rest of the die
-  was not checked by the deck.
+  command. Run 8 and ten more draws on its layout (`make drc-draws`)
+  passed on 209 distinct windows; the other 111, mostly over the macro
+  columns, were not checked by the deck.
 - One of the 30 mutants (2) and two of the 20 in control logic (94,
   101) survive, within the bars; `tb/README.rst` explains each, and the
   reason for 101 is weak (a mark timed into the install window is not
