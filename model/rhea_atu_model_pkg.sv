@@ -259,6 +259,7 @@ package rhea_atu_model_pkg;
     bit             install_answered;
     bit             install_later [int];
     int             install_passed;
+    int             install_allowed;
 
     function new();
       now                         = 0;
@@ -717,14 +718,17 @@ package rhea_atu_model_pkg;
     // entries, so at most INSTALL_TURNS other fills are installed ahead of
     // a taken fill. Its waiter may then follow REPLAY_TURNS replays of the
     // other port, and up to INSTALL_TURNS + REPLAY_TURNS fills taken after
-    // it may have their waiter answered first. The watched port must have
-    // no other request outstanding, and no fill may be stale or faulty.
-    function void watch_install_turns(key_t key);
+    // it may have their waiter answered first. A test that knows the fill
+    // to be next in the round passes REPLAY_TURNS alone as the limit. The
+    // watched port must have no other request outstanding, and no fill may
+    // be stale or faulty.
+    function void watch_install_turns(key_t key, int allowed = INSTALL_TURNS + REPLAY_TURNS);
       install_watch    = 1'b1;
       install_key      = int'(key);
       install_seen     = 1'b0;
       install_answered = 1'b0;
       install_passed   = 0;
+      install_allowed  = allowed;
       install_later.delete();
     endfunction
 
@@ -743,9 +747,9 @@ package rhea_atu_model_pkg;
       end else if (install_later.exists(key)) begin
         install_later.delete(key);
         install_passed++;
-        if (install_passed == INSTALL_TURNS + REPLAY_TURNS + 1) begin
+        if (install_passed == install_allowed + 1) begin
           fail($sformatf("fill of job %0d vnode %05h passed over by %0d fills of its bank taken after it, at most %0d allowed",
-                         install_key >> 20, install_key & 32'hfffff, install_passed, INSTALL_TURNS + REPLAY_TURNS));
+                         install_key >> 20, install_key & 32'hfffff, install_passed, install_allowed));
         end
       end
     endfunction

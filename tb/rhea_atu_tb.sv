@@ -343,6 +343,24 @@ module rhea_atu_tb;
     if (model.walks_for(key) < count) model.fail($sformatf("no walk for job %0d vnode %05h", key.job, key.vnode));
   endtask
 
+  // Miss-queue entry of the key's walk still out, or -1
+  function automatic int walk_id(key_t key);
+    foreach (u_walker.walks[index]) begin
+      if (!u_walker.walks[index].unmatched && u_walker.walks[index].key == key) return int'(u_walker.walks[index].id);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_fill_taken(input key_t key, input int limit = 200);
+    int waited;
+    waited = 0;
+    while (walk_id(key) >= 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (walk_id(key) >= 0) model.fail($sformatf("fill for job %0d vnode %05h not taken", key.job, key.vnode));
+  endtask
+
   function automatic void streams(bit on, int idle_percent = 0);
     u_req0.stream       = on;
     u_req1.stream       = on;
@@ -726,6 +744,8 @@ module rhea_atu_tb;
     drain();
     test_release_edge();
     test_install_turns();
+    test_install_mark(1'b0);
+    test_install_mark(1'b1);
     finish_test(1'b0);
     if (model.status_count[1] == 0 || model.status_count[2] == 0 || model.status_count[3] == 0) begin
       model.fail("the run gave no status 1, 2 or 3 response");
@@ -785,6 +805,104 @@ module rhea_atu_tb;
     if (u_req1.idle()) model.fail("the stream of port 1 ended before the lone key was answered");
     drain();
     $display("install turns: %0d fills of bank 0 taken after the lone fill were answered first", passed);
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 24;
+  endtask
+
+  // ---------------------------------------------------------------- stale mark beside a waiting install
+  // The bank's last install is that of miss-queue entry 15, so its round
+  // starts again at entry 0. An invalidate-all sweep then holds the
+  // install of a first key, whose fill is taken alone into entry 0. Ten
+  // later fills of the bank take entries 1 to 11 around a key in entry 4,
+  // whose fill is held, and that key is invalidated before the sweep
+  // ends. The first key is still next in the round, so at most one later
+  // fill may be answered before it, through a replay turn.
+  localparam int MARKED_ENTRY  = 4;
+  localparam int LATER_ENTRIES = 11;
+
+  task automatic test_install_mark(input bit bank);
+    key_t        key;
+    key_t        first;
+    key_t        marked;
+    key_t        other_bank [$];
+    key_t        later [$];
+    logic [31:0] status;
+    int          clear_time;
+    int          passed;
+    int          waited;
+    u_walker.delay_min     = 1;
+    u_walker.delay_max     = 1;
+    u_walker.ready_percent = 100;
+    u_rsp0.ready_percent   = 100;
+    u_rsp1.ready_percent   = 100;
+
+    // round restarted at entry 0
+    for (int index = 0; index < MISS_QUEUE_DEPTH - 1; index++) begin
+      do key = fresh_key(); while (key_bank(key) == bank);
+      other_bank.push_back(key);
+      u_walker.hold(key, 1'b1);
+      send(1, key);
+    end
+    foreach (other_bank[index]) wait_walks(other_bank[index], 1);
+    do key = fresh_key(); while (key_bank(key) != bank);
+    u_walker.hold(key, 1'b1);
+    send(0, key);
+    wait_walks(key, 1);
+    if (walk_id(key) != MISS_QUEUE_DEPTH - 1) model.fail($sformatf("round key took miss-queue entry %0d, expected the last", walk_id(key)));
+    u_walker.hold(key, 1'b0);
+    waited = 0;
+    while (model.outstanding_for_key(key) > 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.outstanding_for_key(key) > 0) model.fail("round key not answered");
+    foreach (other_bank[index]) u_walker.hold(other_bank[index], 1'b0);
+    drain();
+
+    // first key alone in entry 0
+    reg_write(REG_COMMAND, 32'h1);
+    do first = fresh_key(); while (key_bank(first) != bank);
+    model.watch_install_turns(first, REPLAY_TURNS);
+    u_walker.hold(first, 1'b1);
+    send(0, first);
+    wait_walks(first, 1);
+    if (walk_id(first) != 0) model.fail($sformatf("first key took miss-queue entry %0d, expected 0", walk_id(first)));
+    u_walker.hold(first, 1'b0);
+    wait_fill_taken(first);
+
+    // later fills, marked key held
+    for (int index = 1; index <= LATER_ENTRIES; index++) begin
+      do key = fresh_key(); while (key_bank(key) != bank);
+      if (index == MARKED_ENTRY) marked = key;
+      else later.push_back(key);
+      u_walker.hold(key, 1'b1);
+      send(1, key);
+    end
+    wait_walks(marked, 1);
+    foreach (later[index]) wait_walks(later[index], 1);
+    if (walk_id(marked) != MARKED_ENTRY) model.fail($sformatf("marked key took miss-queue entry %0d, expected %0d", walk_id(marked), MARKED_ENTRY));
+    foreach (later[index]) u_walker.hold(later[index], 1'b0);
+    foreach (later[index]) wait_fill_taken(later[index]);
+
+    // mark during the sweep
+    reg_write(REG_INVALIDATE_KEY, {6'd0, marked});
+    read_status(status);
+    if (model.install_answered || !status[STATUS_CLEAR_BIT]) model.fail("the mark did not meet the waiting install of the first key");
+    wait_status_low(STATUS_CLEAR_BIT, clear_time);
+    model.retire_all(clear_time);
+    wait_status_low(STATUS_PENDING_BIT, clear_time);
+    model.retire_key(marked, clear_time);
+
+    // first key answered, then the stale fill
+    waited = 0;
+    while (!model.install_answered && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_walker.hold(marked, 1'b0);
+    drain();
+    passed = model.install_turns_end();
+    $display("install mark in bank %0d: %0d later fills answered before the first key", bank, passed);
     u_walker.delay_min = 4;
     u_walker.delay_max = 24;
   endtask
