@@ -197,7 +197,29 @@ VSS     South  5.62   45.96   3.12   54.71   1.67
 
 Each rail carries 109.35 mA in all, 76.54 mW at 0.7 V.
 
-6 What was not checked
+6 After the release
+===================
+
+The release left control mutant 101 surviving on a weak reason. Commit
+5228e76 adds an install-mark phase to the miss run (``tb/README.rst``),
+which changes only the testbench and the reference model. Run 9 is
+``.ci/run`` on a clean clone of that commit with an empty HOME, on 7
+threads. It passed in 13 min 41 s, and its function checks read:
+
+::
+
+    PASS  bench        16 of 16 items passed, 381 s
+    PASS  coverage     3 of 3 items passed, 384 s
+    PASS  mutants      2 of 2 items passed, 819 s
+            note: survivor 2 (all): rtl/rhea_atu_request_table.sv:358: ...
+            note: survivor 94 (control): rtl/rhea_atu_scrubber.sv:41: ...
+
+Mutants are 29 of 30 over all modules and 19 of 20 in control logic,
+and the bench figures and coverage are unchanged. The layout and the
+views of release 1.0 do not depend on the testbench, so the release
+stands as run 8 signed it off.
+
+7 What was not checked
 ======================
 
 The sign-off DRC deck ran on 64 of the die's 320 windows (a grid of
@@ -237,6 +259,5 @@ so paths through a macro, the power and the IR drop are estimates, and
 the hand-off Liberty carries the same limits. Only static IR drop was
 analysed, without a dynamic or electromigration check. Hold at SS,
 setup at FF and TT and the shift mode are not part of the path-class
-report (sign-off times all of them). Mutant 101 survives on a reason
-that is weak, because no run sweeps the timing of a mark into the
-install window.
+report (sign-off times all of them). The install-mark phase of run 9
+marks only the entry four places from the waiting install.

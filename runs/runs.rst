@@ -25,6 +25,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 6      b45d123  make signoff     +28.4     0         +6.2       2,730     0      15,205
 7      17f86e1  make signoff     +28.4     0         +6.2       2,730     0      15,205
 8      c71e5bf  make release     +28.4     0         +6.2       2,730     0      15,205
+9      5228e76  CI (make test)   \-        \-        \-         \-        \-     15,205
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -34,7 +35,9 @@ layout, and their overflow of 2,730 edges (3,061 tracks, no
 edge short of real tracks) is read from the route log of run 6 and by
 ``make congestion`` in runs 7 and 8. Run 7 is the first with the die
 fixed at the frozen outline, and run 8 is release 1.0, made under the
-sign-off command's release bars.
+sign-off command's release bars. Run 9 is ``.ci/run`` on a clean clone
+with an empty HOME after the release, for the testbench that catches
+mutant 101 (13 min 41 s on 7 threads, mutants 29 of 30 and 19 of 20).
 
 The global routes that detailed routing started from are given for
 every routed run from run 5 on in the table below. Overflow counts
@@ -58,4 +61,4 @@ The records of the runs that decided something are
 ``2026-12-22-first-route.rst`` (run 3),
 ``2026-12-22-whole-signoff.rst`` (runs 4 to 6),
 ``2026-12-22-frozen-outline.rst`` (run 7) and
-``2026-12-22-release-1.0.rst`` (run 8).
+``2026-12-22-release-1.0.rst`` (runs 8 and 9).

@@ -53,7 +53,7 @@ figure and the limit.
 | DRC, LVS, routing, antenna | clean | clean (deck on 64 of 320 windows) | | 8 |
 | M8, M9, V7, V8 shapes in GDS | none | none | | 8, `make final` |
 | Lines / branches covered | >= 90 % | 96.8 / 96.1 % | 6.8 / 6.1 points | 8 |
-| Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 3 / 4 mutants | 8 |
+| Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 3 / 5 mutants | 9, `make function` (run 8: 18 of 20) |
 | Cells (synthesized) | <= 100,000 | 45,072 | 54,928 | 8 |
 | Placed instances (taps aside) | about 50,000 | 50,741 (depth 16; 49,214 at 15) | | 8, `make place` |
 
@@ -95,10 +95,11 @@ records of runs 7 and 8.
   command. Run 8 and ten more draws on its layout (`make drc-draws`)
   passed on 209 distinct windows; the other 111, mostly over the macro
   columns, were not checked by the deck.
-- One of the 30 mutants (2) and two of the 20 in control logic (94,
-  101) survive, within the bars; `tb/README.rst` explains each, and the
-  reason for 101 is weak (a mark timed into the install window is not
-  swept).
+- One of the 30 mutants (2) and one of the 20 in control logic (94)
+  survive, within the bars; `tb/README.rst` explains both. Mutant 101
+  is caught since commit 5228e76 by a phase that marks the entry four
+  places from a waiting install; the same fault on another entry
+  (1, 2 or 8 places away) would not be seen.
 - The project's extraction, which the hand-off SPEF and Liberty come
   from, reads about 10 ps more pessimistic at SS than the sign-off
   command's (worst setup +18.6 against +28.4 ps), so the views err on
@@ -117,8 +118,8 @@ It checks the kit derivation, runs `signoff run signoff/rhea_atu.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement with the floorplan and scan checks and the floorplan
 self-test, equivalence of that netlist to the RTL, and `signoff run
---early` on the placed DEF (12 min 20 s on 7 threads at commit c71e5bf,
-with an empty HOME). `make place`, `make route` and `make final` take
+--early` on the placed DEF (13 min 41 s on 7 threads at commit 5228e76,
+with an empty HOME, run 9). `make place`, `make route` and `make final` take
 the design further, `make` builds the hand-off views with their
 manifest, and `make signoff` rebuilds everything, runs the project's
 checks and the whole sign-off (40 min on 8 threads from empty, run 7).
