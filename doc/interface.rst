@@ -387,6 +387,51 @@ base, 56 to 52 size, 63 to 57 check). INJECT_CONTROL bit 0 clears when
 the flip is applied. If both banks write an install in the same cycle,
 both words are flipped.
 
+8.1 Location of uncorrectable words (from ECO 1 on)
+---------------------------------------------------
+
+This section and the register UNCORRECTABLE_LOCATION are present from
+functional ECO 1 (release 1.1) on. In release 1.0 the address 0x164 is
+not listed and an access to it ends with PSLVERR.
+
+UNCORRECTABLE_LOCATION holds the place of the first uncorrectable word
+found since the register was last read or written, so that software can
+log and retire the failing location. A find is each word that
+COUNT_UNCORRECTABLE counts: an uncorrectable way field of a tag word, or
+an uncorrectable data word of a way whose tag field is valid and
+correct, read by a lookup or by a scrub read. Reads of the maintenance
+engine (fill install, invalidation, migration install, scrub
+write-back) find nothing, as they count nothing.
+
+==========  ================================================================
+Field       Meaning
+==========  ================================================================
+bit 0       valid: a location is held
+bit 1       lost: a further word was found while a location was held, or
+            with it in the same cycle; its location is not kept
+bit 4       word: 0 a way field of the tag word, 1 a data word
+bit 5       source: 0 a lookup, 1 a scrub read
+bits 9:8    way
+bit 12      bank
+bits 23:16  set
+==========  ================================================================
+
+The register shows a find one rising edge of clk before
+COUNT_UNCORRECTABLE counts it. While valid is 0, a find writes bank,
+set, way, word and source, and sets valid. While valid is 1, a find sets lost and
+changes nothing else. When several words are found in one cycle, one is
+kept as section 11 states, and the others set lost.
+
+A read returns the register and clears it; a write clears it too, reads
+nothing and ends without error, as for the counters. The register
+changes at the rising edge of clk at which the main domain takes the
+access (before the acknowledge returns), so an access that presetn
+abandons (section 10) may have cleared it. A find in the cycle in which
+an access clears the register is not lost: the read returns the
+register as it was, and the find is then held with valid set (and lost
+set only if several words were found in that cycle). rst_n clears the
+register; presetn does not change it.
+
 9 Registers
 ===========
 
@@ -430,11 +475,17 @@ Address   Name                        Type   Reset       Fields
 0x158     COUNT_UNCORRECTABLE         RC     0           bits 15:0, saturating
 0x15C     COUNT_FILL_DROPPED          RC     0           bits 15:0, saturating
 0x160     COUNT_COMPLETION_DROPPED    RC     0           bits 15:0, saturating
+0x164     UNCORRECTABLE_LOCATION      RC     0           from ECO 1 on (section 8.1): bit 0 valid,
+                                                         bit 1 lost, bit 4 word (1 data), bit 5 source
+                                                         (1 scrub), bits 9:8 way, bit 12 bank,
+                                                         bits 23:16 set; a read clears it
 0x400     JOB0 to JOB63               RW     0           at 0x400 + 4j: bit 0 enable, bits 13:8
           (to 0x4FC)                                     granularity g, bits 20:16 node count n
 ========  ==========================  =====  ==========  ============================================
 
-RC registers are read-only counters that any write clears. A write to
+RC registers are read-only counters that any write clears, and a write
+to them ends without error. From ECO 1 on, UNCORRECTABLE_LOCATION is an
+RC register that its read clears as well (section 8.1). A write to
 INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
 pending. All registers except ID and DOMAIN are reset by rst_n and keep
 their values through presetn.
@@ -485,6 +536,13 @@ Lookup against an invalidation of its set  A lookup granted before the write may
                                            reads 0 never does.
 Lookup against a scrub write-back          The lookup sees the corrected or the uncorrected word and gives
                                            the same result. An uncorrectable way is a miss either way.
+Uncorrectable words found in one cycle     From ECO 1 on: UNCORRECTABLE_LOCATION keeps bank 0's word over
+(both banks, or several words of one       bank 1's, whatever read found each (a lookup in one bank and a
+read)                                      scrub read in the other included). Within one read it keeps a
+                                           way field of the tag word over a data word, and the lower way
+                                           over a higher one. Every other word found sets lost.
+Find against a clearing access             From ECO 1 on: the access returns the register as it was before
+                                           the cycle, and the find is held afterwards (section 8.1).
 Migration against a walk out for its key   The walk's fill installs nothing (stale). Its requests wait on
                                            the hold and get the new mapping after the commit.
 Job-table write against requests of its    Requests accepted after the APB access ends use the new entry.
