@@ -31,8 +31,10 @@ of a lookup or scrub read at stage 7. Beside that count it now registers
 the place of the first such word, chosen in the order that the
 specification gives (a way field of the tag word before a data word, the
 lower way first). The place is read only while the count is not zero, so
-these registers have no reset and no enable. The configuration unit
-keeps the register itself and takes bank 0's place over bank 1's.
+these registers have no reset and no enable, and they are clocked by the
+ungated clock as the count is. The configuration unit keeps the register
+itself, takes bank 0's place over bank 1's, and compares a find with the
+held place, so that the held word found again does not set lost.
 
 The new registers are listed below.
 
@@ -63,40 +65,58 @@ Instead the layout of 1.0 is patched:
   that exist in both netlists, and joined to the outputs of those
   registers in the 1.0 layout.
 * The read data and error flag of the handshake keep their 1.0 logic.
-  The register's fields are ORed into the read data in front of each
-  flop, and the error flag is cleared for an access to 0x164. At 0x164
-  the 1.0 logic gives read data 0 and error 1, so this is exact, and
-  the equivalence checks prove it against the new netlist.
-* The new flops take the clock of a 1.0 register of the same clock
-  branch beside them, and join the scan chain of that register.
+  In front of each read data flop, the register's field is ORed in,
+  gated by the load strobe of a read of 0x164 (execute, no write,
+  address 0x164). The error flag is cleared for any access to 0x164.
+  At 0x164 the 1.0 logic gives read data 0 and error 1 in that cycle,
+  so this is exact. Without the gate, the held read data would take up
+  finds that arrive after the read. The equivalence checks prove it
+  against the new netlist.
+* The new flops take the clock net of the nearest 1.0 register on the
+  ungated clock, never a gated branch, since a gated branch would miss
+  scrub reads.
+* Each new flop joins a clk scan chain ahead of a nearby 1.0 scan flop,
+  spread so that the fifteen clk chains stay within one flop of each
+  other (677 and 678 flops). The flop ahead of the insertion must have
+  100 ps of setup slack, because its QN takes the new SI load.
 
-The estimate of the change, made before the layout run, is given below.
-It sets the goals of the ECO's sign-off configuration.
+The estimate of the change is given below. It was first made from the
+RTL, and revised after the review and after trial runs of the layout
+script, before the sign-off run. It sets the goals of the ECO's
+sign-off configuration.
 
 ==============================  ========  ==============================================
 Figure                          Estimate  Basis
 ==============================  ========  ==============================================
 Flip-flops added                39        the registers of section 2
-Logic cells added               150       ECC flags, way order, capture, decode, OR gates
-Hold and repair buffers         30        new short paths into the banks' flops
-Cells added (goal, at most)     250       the three rows above with a margin
+Logic cells added               220       cones of the new netlist (about 180, a third
+                                          of them inverters at QN outputs), decode,
+                                          merge and gate cells (38)
+Hold buffers                    10        new scan links and short paths in the banks
+Cells added (goal, at most)     300       the three rows above with a margin
 Cells removed, resized, moved   0         1.0 cells are locked; fillers excepted
-Nets rerouted (goal, at most)   600       about 250 new nets and 150 1.0 nets with new
-                                          pins, and neighbours that the router disturbs
+Nets rerouted (goal, at most)   900       about 265 new nets, 170 1.0 nets with new pins,
+                                          and up to 400 neighbours that the detailed
+                                          router rips up and routes again beside them
 ==============================  ========  ==============================================
 
 4 Layout
 ========
 
 The script reads the routed database of 1.0 and the parasitics that
-sign-off extracted for it, and works as follows.
+the 1.0 flow extracted for it, and works as follows.
 
 1. Fillers are removed. Every 1.0 cell is locked.
 2. The new cells are created, connected and set at the centre of the
-   pins they join. Detailed placement then legalizes them into the free
-   sites nearest to that point.
-3. Setup and hold of the new paths are repaired with buffers and sizing
-   of new cells only.
+   pins they join. A load on a 1.0 output takes the nearest copy of it
+   behind buffers or inverter pairs, so no repaired tree is loaded at
+   its root. A cell that drives a 1.0 flop is set at that flop.
+   Detailed placement then legalizes them into the free sites nearest to
+   that point.
+3. Hold of each end that the patch made or changed is padded with a
+   buffer where it has under 10 ps on global routes, at the end's own
+   pin or, for a 1.0 flop, on the new input of its merge cell. No 1.0
+   cell is sized or moved.
 4. Global routing runs in an incremental session. The wires of the new
    nets and of every net whose pins changed are removed, and only those
    nets are routed again, first globally and then in detail.
@@ -109,30 +129,39 @@ The finish (DEF, netlist, GDS and picture) and the hand-off views use the
 =========================
 
 The new paths and their expected margins at the slow corner are listed
-below, against the 941 ps period.
+below, against the 941 ps period. The figures of the 1.0 layout were
+measured on its extraction before the change.
 
 ==========================================  ===========================================
 Path                                        Expected
 ==========================================  ===========================================
 Stage 6 registers to the place registers    as the 1.0 count path beside them, which
-                                            closes with over 200 ps to spare
-Place and count registers to the location   about 120 um from the banks' stage 7 to the
-register                                    configuration unit, 4 to 6 gates
+                                            has over 300 ps of slack
+Place and count registers to the location   55 to 90 um from the banks' stage 7 to the
+register                                    configuration unit, 4 to 6 gates; the
+                                            count path there has over 500 ps
 Address and state to the location register  local to the configuration unit
-Location register to the read data          one OR gate in front of each flop
+Location field to the read data             the one path that is near its limit: the
+                                            1.0 read path has about 75 ps at the
+                                            read data flops, and a low-Vt OR2 in
+                                            front of each takes 25 to 40 ps of it
 ==========================================  ===========================================
 
-Hold is the risk: the place registers sit one or two gates after stage 6
-on the same clock branch. The repair of step 3 adds delay on those
-paths only.
+Hold is the other risk: the place registers sit a few gates after
+stage 6, and each new scan link is short. Step 3 pads those ends only.
+A 1.0 path can also move by a few picoseconds, where a clock leaf takes
+a new flop or the detailed router moves a neighbouring wire, so the
+ECO's sign-off times the whole layout again in both modes.
 
 6 Scan
 ======
 
-The 39 new flops are scan flops. Each group joins the chain of the
-register beside which it is placed, so three chains grow by 12, 12 and
-15 flops. The scan shift simulation covers the changed chains, and the
-integration notes give their new lengths.
+The 39 new flops are scan flops. They are spread over the fifteen clk
+chains, one to three to a chain, each ahead of a nearby 1.0 scan flop,
+so that the chains grow from 675 and 676 flops to 677 and 678 and stay
+within one flop of each other, as the floorplan check demands. The
+pclk chain is unchanged. The scan shift simulation covers every chain,
+and the integration notes give the new lengths.
 
 7 Verification
 ==============
@@ -140,7 +169,8 @@ integration notes give their new lengths.
 The changes are checked as follows.
 
 * Testbench: the ECO's patch to the testbench adds phases for the
-  register to existing runs (see eco/README.rst).
+  register to existing runs, and the reference model holds the
+  register from ECO 1 on.
 * Equivalence: sign-off proves the ECO's layout netlist against the new
   netlist and against the patched RTL. The project's own proof of the
   routed netlist runs on the ECO's layout too.

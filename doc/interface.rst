@@ -396,10 +396,12 @@ not listed and an access to it ends with PSLVERR.
 
 UNCORRECTABLE_LOCATION holds the place of the first uncorrectable word
 found since the register was last read or written, so that software can
-log and retire the failing location. A find is each word that
-COUNT_UNCORRECTABLE counts: an uncorrectable way field of a tag word, or
-an uncorrectable data word of a way whose tag field is valid and
-correct, read by a lookup or by a scrub read. Reads of the maintenance
+log and retire the failing location. A find is each word that counts
+towards COUNT_UNCORRECTABLE, also once that counter has saturated: an
+uncorrectable way field of a tag word, or an uncorrectable data word of
+a way whose tag field is valid after correction, read by a lookup or by
+a scrub read. Every read of a set checks all four ways, so a lookup of
+one key can find the word of another way. Reads of the maintenance
 engine (fill install, invalidation, migration install, scrub
 write-back) find nothing, as they count nothing.
 
@@ -407,7 +409,7 @@ write-back) find nothing, as they count nothing.
 Field       Meaning
 ==========  ================================================================
 bit 0       valid: a location is held
-bit 1       lost: a further word was found while a location was held, or
+bit 1       lost: another word was found while a location was held, or
             with it in the same cycle; its location is not kept
 bit 4       word: 0 a way field of the tag word, 1 a data word
 bit 5       source: 0 a lookup, 1 a scrub read
@@ -416,10 +418,15 @@ bit 12      bank
 bits 23:16  set
 ==========  ================================================================
 
-The register shows a find one rising edge of clk before
-COUNT_UNCORRECTABLE counts it. While valid is 0, a find writes bank,
-set, way, word and source, and sets valid. While valid is 1, a find sets lost and
-changes nothing else. When several words are found in one cycle, one is
+The register holds a find no later than COUNT_UNCORRECTABLE counts it,
+so a read of the register that starts after a read of the counter has
+returned a count shows a location or lost. While valid is 0, a find
+writes bank, set, way, word and source, and sets valid. While valid is
+1, a find of another word sets lost and changes nothing else. The held
+word found again (the same bank, set, way and word, by either source)
+changes nothing, because a bad word stays in the cache until a lookup of
+its own key or the scrubber invalidates it, and every read of its set
+finds it meanwhile. When several words are found in one cycle, one is
 kept as section 11 states, and the others set lost.
 
 A read returns the register and clears it; a write clears it too, reads
@@ -484,11 +491,12 @@ Address   Name                        Type   Reset       Fields
 ========  ==========================  =====  ==========  ============================================
 
 RC registers are read-only counters that any write clears, and a write
-to them ends without error. From ECO 1 on, UNCORRECTABLE_LOCATION is an
-RC register that its read clears as well (section 8.1). A write to
-INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
+to them ends without error. From ECO 1 on, UNCORRECTABLE_LOCATION is
+cleared by a write in the same way, and by its read as well (section
+8.1). A write to INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
 pending. All registers except ID and DOMAIN are reset by rst_n and keep
-their values through presetn.
+their values through presetn, except that an access abandoned by presetn
+may have taken effect (section 10).
 
 10 Resets
 =========
@@ -514,7 +522,9 @@ is in reset.
 **presetn alone.** pready is low while the APB side is in reset. An
 access in progress is abandoned: it either took effect in the main
 domain or did not. Translation continues, and the main-domain registers
-keep their values.
+keep their values, apart from what an abandoned access did. From ECO 1
+on, an abandoned read of UNCORRECTABLE_LOCATION may have cleared it, and
+its location is then lost to software.
 
 11 Where requests meet
 ======================
@@ -541,8 +551,9 @@ Uncorrectable words found in one cycle     From ECO 1 on: UNCORRECTABLE_LOCATION
 read)                                      scrub read in the other included). Within one read it keeps a
                                            way field of the tag word over a data word, and the lower way
                                            over a higher one. Every other word found sets lost.
-Find against a clearing access             From ECO 1 on: the access returns the register as it was before
-                                           the cycle, and the find is held afterwards (section 8.1).
+Find against a clearing access             From ECO 1 on: a read returns the register as it was before the
+                                           cycle, a write returns nothing, and in both cases the find is held
+                                           afterwards (section 8.1).
 Migration against a walk out for its key   The walk's fill installs nothing (stale). Its requests wait on
                                            the hold and get the new mapping after the commit.
 Job-table write against requests of its    Requests accepted after the APB access ends use the new entry.
