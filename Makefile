@@ -48,7 +48,7 @@ SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
 
 export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
 
-all: views
+all: views eco1
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -400,7 +400,7 @@ $(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
 
 # The whole run needs the finished layout, and the project's own checks
 # of the layout and netlist run with it.
-signoff: $(SIGNOFF_DIR)/whole.verdict
+signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict
 
 $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
@@ -417,7 +417,7 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fina
 # The release run holds the same layout to the release bars, where
 # nothing may stand open, and the protocol models and every project
 # check run with it.
-release: $(SIGNOFF_DIR)/release.verdict
+release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict
 
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
                                                 path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model
@@ -463,7 +463,8 @@ ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floo
 # reports them all. The function run takes longest and goes beside the
 # flow.
 test:
-	$(MAKE) --no-print-directory --keep-going --jobs=2 --output-sync=target kit-check function ci-flow equiv early
+	$(MAKE) --no-print-directory --keep-going --jobs=2 --output-sync=target kit-check function ci-flow equiv early \
+	    eco1-bench
 
 # ------------------------------------------------------------------
 # Protocol models
@@ -670,6 +671,11 @@ clean: clean-sim
 clean-sim:
 	rm -rf $(SIM_DIR) $(addprefix $(CHECK_REPORTS)/,scan_shift.txt scan_selftest.txt reset_four_state.txt \
 	    reset_selftest.txt)
+
+# ------------------------------------------------------------------
+# Functional ECO 1
+# ------------------------------------------------------------------
+include eco/eco1.mk
 
 # ------------------------------------------------------------------
 # Clean

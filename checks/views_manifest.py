@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # views_manifest.py  Origin and checksum of every hand-off view
 # ------------------------------------------------------------------
-# python3 checks/views_manifest.py VIEW_DIR FLOW_DIR MANIFEST
+# python3 checks/views_manifest.py VIEW_DIR FLOW_DIR MANIFEST [START_DB]
 
 import hashlib
 import os
@@ -92,10 +92,13 @@ def views(view_dir):
     return rows
 
 
-def write_manifest(view_dir, flow_dir, manifest):
+def write_manifest(view_dir, flow_dir, manifest, start=None):
     revision = commit()
     sources = [(label, os.path.join(flow_dir, name)) for label, name in
                (("database", DATABASE), ("layout DEF", LAYOUT_DEF))]
+    # An ECO's layout is made from the signed-off database of the release before.
+    if start:
+        sources.append(("start", start))
     rows = [(name, view, origin, corner, sha256(os.path.join(view_dir, name)))
             for name, view, origin, corner in views(view_dir)]
 
@@ -123,12 +126,13 @@ def write_manifest(view_dir, flow_dir, manifest):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("views manifest: FAIL, usage: views_manifest.py VIEW_DIR FLOW_DIR MANIFEST")
+    if len(sys.argv) not in (4, 5):
+        print("views manifest: FAIL, usage: views_manifest.py VIEW_DIR FLOW_DIR MANIFEST [START_DB]")
         return 1
-    view_dir, flow_dir, manifest = sys.argv[1:]
+    view_dir, flow_dir, manifest = sys.argv[1:4]
+    start = sys.argv[4] if len(sys.argv) == 5 else None
     try:
-        revision, count = write_manifest(view_dir, flow_dir, manifest)
+        revision, count = write_manifest(view_dir, flow_dir, manifest, start)
     except (ManifestError, OSError) as error:
         print(f"views manifest: FAIL, {error}")
         return 1
