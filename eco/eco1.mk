@@ -86,7 +86,7 @@ $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.gds $(EC
 
 # The picture of the ECO's cells is drawn from the final DEF.
 $(ECO_FLOW_DIR)/eco1_cells.png: $(ECO_FLOW_DIR)/final.def eco/eco1_picture.py
-	$(PYTHON_EXE) eco/eco1_picture.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/patch.txt $@
+	python3 eco/eco1_picture.py $(ECO_REPORTS)/floorplan.txt $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/patch.txt $@
 
 # $(call eco_layout_check,SCRIPT,NAME) runs a 1.0 layout check on the ECO's database.
 define eco_layout_check

@@ -17,7 +17,9 @@ gds   = "build/eco1/flow/final.gds"
 # The start is the signed-off layout of release 1.0.
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_bank0.u_read.uncorrectable_place*", "u_bank1.u_read.uncorrectable_place*", "u_config.location*"]
+reason = "the 39 registers that the ECO adds are new sinks of the clock tree; no clock cell or other sink changes"
 
 # ---------------------------------------------------------------- ECO targets
 # From the estimate of the ECO plan, section 3
