@@ -286,7 +286,15 @@ $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%.verdict): $(SIGNOFF_DIR)/eco1_drc_se
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco1_drc_seed$*/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
 	@tail -1 $@
 
-eco1-drc-draws: $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%.verdict)
+# Windows that hold the ECO's cells and rerouted wires, and which of them
+# the release or whole run and the further draws checked
+eco1-drc-draws: $(SIGNOFF_DIR)/eco1_drc_windows.txt
+
+$(SIGNOFF_DIR)/eco1_drc_windows.txt: $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%.verdict) eco/eco1_drc_windows.py \
+                                     checks/drc_windows.py
+	$(PYTHON_EXE) eco/eco1_drc_windows.py $(ECO_START_DEF) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/patch.txt $@ \
+	    $(wildcard $(SIGNOFF_DIR)/eco1_release/drc $(SIGNOFF_DIR)/eco1_whole/drc) \
+	    $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%/drc)
 
 .PHONY: clean-eco1
 clean: clean-eco1
