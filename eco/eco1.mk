@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-final eco1-checks eco1-views eco1-bench eco1-signoff \
-        eco1-release eco1-path-classes eco1-drc-draws
+        eco1-release eco1-path-classes eco1-new-paths eco1-drc-draws
 
 ECO_DIR         := $(BUILD_DIR)/eco1
 ECO_SRC         := $(ECO_DIR)/src
@@ -236,6 +236,29 @@ $(ECO_REPORTS)/path_classes.txt: $(CLASS_CORNERS:%=$(ECO_REPORTS)/path_classes_%
 	@tail -1 $@
 
 # ------------------------------------------------------------------
+# Worst setup at SS and hold at FF of the new paths
+# ------------------------------------------------------------------
+# On the views' extraction here, and on sign-off's after the release run
+eco1-new-paths: $(CLASS_CORNERS:%=$(ECO_REPORTS)/eco1_new_paths_%.txt)
+
+$(CLASS_CORNERS:%=$(ECO_REPORTS)/eco1_new_paths_%.txt): $(ECO_REPORTS)/eco1_new_paths_%.txt: \
+        $(ECO_FLOW_DIR)/7_eco.odb $(ECO_VIEW_DIR)/rhea_atu_%.spef eco/eco1_new_paths.tcl $(ECO_FLOW_DIR)/patch.txt
+	FLOW_DIR=$(ECO_FLOW_DIR) CORNER=$* SPEF=$(ECO_VIEW_DIR)/rhea_atu_$*.spef REPORT=$@ $(LAYOUT) \
+	    eco/eco1_new_paths.tcl > $(ECO_FLOW_DIR)/eco1_new_paths_$*.log 2>&1 \
+	    || { tail -30 $(ECO_FLOW_DIR)/eco1_new_paths_$*.log; exit 1; }
+	@tail -1 $(ECO_FLOW_DIR)/eco1_new_paths_$*.log
+
+# $(call eco_new_paths_signoff,RUN) repeats the report on the parasitics of a sign-off run.
+define eco_new_paths_signoff
+for corner in $(CLASS_CORNERS); do \
+    FLOW_DIR=$(ECO_FLOW_DIR) CORNER=$$corner SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$$corner.spef \
+        REPORT=$(SIGNOFF_DIR)/$(1)_new_paths_$$corner.txt $(LAYOUT) eco/eco1_new_paths.tcl \
+        > $(SIGNOFF_DIR)/$(1)_new_paths_$$corner.log 2>&1 || { tail -30 $(SIGNOFF_DIR)/$(1)_new_paths_$$corner.log; exit 1; }; \
+    tail -1 $(SIGNOFF_DIR)/$(1)_new_paths_$$corner.log; \
+done
+endef
+
+# ------------------------------------------------------------------
 # Sign-off runs of the ECO
 # ------------------------------------------------------------------
 # The bench run needs only the patched sources and goes into CI.
@@ -260,7 +283,7 @@ $(STAMP_DIR)/eco1_whole: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(E
                          $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
 	$(call refresh_stamp,$(SIGNOFF_VERSION))
 
-ECO_ORDER := eco1-final eco1-checks eco1-views eco1-path-classes $(ECO_FLOW_DIR)/eco1_cells.png
+ECO_ORDER := eco1-final eco1-checks eco1-views eco1-path-classes eco1-new-paths $(ECO_FLOW_DIR)/eco1_cells.png
 
 $(SIGNOFF_DIR)/eco1_whole.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	@mkdir -p $(SIGNOFF_DIR)
@@ -268,6 +291,7 @@ $(SIGNOFF_DIR)/eco1_whole.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	    2>&1 | tee $(SIGNOFF_DIR)/eco1_whole.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco1_whole/report.json,PASS OPEN) > $@ || { cat $@; exit 1; }
 	@cat $@
+	$(call eco_new_paths_signoff,eco1_whole)
 
 $(SIGNOFF_DIR)/eco1_release.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	@mkdir -p $(SIGNOFF_DIR)
@@ -277,6 +301,7 @@ $(SIGNOFF_DIR)/eco1_release.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	@cat $@
 	python3 checks/pin_current.py $(ECO_REPORTS)/floorplan.txt $(SIGNOFF_DIR)/eco1_release/ir \
 	    $(SIGNOFF_DIR)/eco1_release_pin_current.txt
+	$(call eco_new_paths_signoff,eco1_release)
 
 # Further DRC draws on the ECO's layout
 $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%.verdict): $(SIGNOFF_DIR)/eco1_drc_seed%.verdict: $(STAMP_DIR)/eco1_whole
