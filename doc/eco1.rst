@@ -78,7 +78,13 @@ Instead the layout of 1.0 is patched:
 * Each new flop joins a clk scan chain ahead of a nearby 1.0 scan flop,
   spread so that the fifteen clk chains stay within one flop of each
   other (677 and 678 flops). The flop ahead of the insertion must have
-  100 ps of setup slack, because its QN takes the new SI load.
+  100 ps of setup slack, because its QN takes the new SI load. The
+  chains near the configuration unit have room for only a few new
+  flops, so some links are long. Both wires of a link longer than 30 um
+  are driven by a buffer at their source. A trial without these buffers
+  put a 100 um scan wire on the QN of a response register and took
+  137 ps from its output path, and one with the first buffer alone left
+  two 1.0 scan pins over the slew limit behind a new flop's QN.
 
 The estimate of the change is given below. It was first made from the
 RTL, and revised after the review and after trial runs of the layout
@@ -92,8 +98,9 @@ Flip-flops added                39        the registers of section 2
 Logic cells added               220       cones of the new netlist (about 180, a third
                                           of them inverters at QN outputs), decode,
                                           merge and gate cells (38)
-Hold buffers                    10        new scan links and short paths in the banks
-Cells added (goal, at most)     300       the three rows above with a margin
+Hold buffers                    15        short new scan links and paths in the banks
+Scan link buffers               42        two for each of 21 links over 30 um
+Cells added (goal, at most)     330       the rows above (312) with a margin
 Cells removed, resized, moved   0         1.0 cells are locked; fillers excepted
 Nets rerouted (goal, at most)   900       about 265 new nets, 170 1.0 nets with new pins,
                                           and up to 400 neighbours that the detailed
@@ -113,14 +120,16 @@ the 1.0 flow extracted for it, and works as follows.
    its root. A cell that drives a 1.0 flop is set at that flop.
    Detailed placement then legalizes them into the free sites nearest to
    that point.
-3. Hold of each end that the patch made or changed is padded with a
+3. The new flops join the scan chains by their placed positions, the
+   shortest links first, with two buffers on each link over 30 um.
+4. Hold of each end that the patch made or changed is padded with a
    buffer where it has under 10 ps on global routes, at the end's own
    pin or, for a 1.0 flop, on the new input of its merge cell. No 1.0
    cell is sized or moved.
-4. Global routing runs in an incremental session. The wires of the new
+5. Global routing runs in an incremental session. The wires of the new
    nets and of every net whose pins changed are removed, and only those
    nets are routed again, first globally and then in detail.
-5. Fillers are placed in the gaps, and the database is written.
+6. Fillers are placed in the gaps, and the database is written.
 
 The finish (DEF, netlist, GDS and picture) and the hand-off views use the
 1.0 scripts on the ECO's database.

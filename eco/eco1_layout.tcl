@@ -367,23 +367,9 @@ proc nearest_register {xy {chains {}}} {
     return $best
 }
 
-set chain_report {}
-foreach item [lsort -index 0 $flops] {
+foreach item $flops {
     set name [lindex $item 0]
-    set inst [instance $name]
-    set xy [dict get $point $name]
-    [$inst findITerm CLK] connect [[[nearest_register $xy] findITerm CLK] getNet]
-    set anchor [nearest_register $xy $room]
-    set index [dict get $chain_of [$anchor getName]]
-    dict incr room $index -1
-    set anchor_si [$anchor findITerm SI]
-    [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
-    [$inst findITerm SI] connect [$anchor_si getNet]
-    set chain_in [[$inst findITerm QN] getNet]
-    if {$chain_in eq "NULL"} { error "new flop $name drives nothing" }
-    $anchor_si disconnect
-    $anchor_si connect $chain_in
-    lappend chain_report [list $index $name [$anchor getName]]
+    [[instance $name] findITerm CLK] connect [[[nearest_register [dict get $point $name]] findITerm CLK] getNet]
 }
 
 # ------------------------------------------------------------------
@@ -397,6 +383,65 @@ dict for {name group} $new_insts {
 }
 global_connect
 detailed_placement
+
+# ------------------------------------------------------------------
+# Scan insertion by placed position
+# ------------------------------------------------------------------
+# Pairs of new flop and 1.0 link are taken shortest first, so that no
+# flop is left to a far chain by the order of the names.
+set pairs {}
+foreach item $flops {
+    set name [lindex $item 0]
+    lassign [centre [instance $name]] x y
+    foreach entry $link_points {
+        lassign $entry inst p
+        lappend pairs [list [expr {abs([lindex $p 0] - $x) + abs([lindex $p 1] - $y)}] $name $inst]
+    }
+}
+set chain_report {}
+set linked {}
+set taken {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance name anchor
+    if {[dict exists $linked $name] || [dict exists $taken [$anchor getName]]} continue
+    set index [dict get $chain_of [$anchor getName]]
+    if {[dict get $room $index] <= 0} continue
+    dict incr room $index -1
+    dict set linked $name 1
+    dict set taken [$anchor getName] 1
+    set inst [instance $name]
+    set anchor_si [$anchor findITerm SI]
+    [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
+    [$inst findITerm SI] connect [$anchor_si getNet]
+    set chain_in [[$inst findITerm QN] getNet]
+    if {$chain_in eq "NULL"} { error "new flop $name drives nothing" }
+    $anchor_si disconnect
+    $anchor_si connect $chain_in
+    lappend chain_report [list $index $name [$anchor getName] [expr {double($distance) / $dbu}]]
+}
+if {[dict size $linked] != [llength $flops]} { error "[expr {[llength $flops] - [dict size $linked]}] new flops found no chain" }
+
+# A chain near the configuration unit has room for only a few of its
+# flops, so some links are long. Both wires of such a link are driven by
+# a buffer at their source, so that the QN of the 1.0 flop ahead keeps
+# its load and the weak QN of the new flop drives no long wire.
+set scan_buffers 0
+set link_limit [setting ECO_SCAN_LINK_UM 30.0]
+proc buffer_at {load_pin inst} {
+    lassign [centre $inst] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $load_pin] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name eco1_scan -net_name eco1_scan_net
+}
+foreach entry $chain_report {
+    lassign $entry index name anchor distance
+    if {$distance <= $link_limit} continue
+    set inst [instance $name]
+    buffer_at [get_pins "[escaped $name]/SI"] [chain_source [[$inst findITerm SI] getNet]]
+    buffer_at [get_pins "$anchor/SI"] $inst
+    incr scan_buffers 2
+}
+if {$scan_buffers} { detailed_placement }
 
 # ------------------------------------------------------------------
 # Nets to route again
@@ -547,9 +592,10 @@ foreach inst [$block getInsts] {
     if {[dict get $standing $name] ne [concat [$inst getLocation] [[$inst getMaster] getName]]} { incr moved }
 }
 set handle [open $report_dir/eco1_patch.txt w]
-puts $handle [format "cells_added          %d" [expr {[dict size $new_insts] + $padded}]]
+puts $handle [format "cells_added          %d" [expr {[dict size $new_insts] + $padded + $scan_buffers}]]
 puts $handle [format "flops_added          %d" [llength $flops]]
 puts $handle [format "hold_buffers         %d" $padded]
+puts $handle [format "scan_link_buffers    %d" $scan_buffers]
 puts $handle [format "pins_moved_1_0       %d" [llength $rewires]]
 puts $handle [format "cells_moved_1_0      %d" $moved]
 puts $handle [format "nets_routed          %d" [llength $rerouted]]
@@ -557,6 +603,9 @@ puts $handle [format "antenna_violations   %d" $antenna_count]
 puts $handle [format "drc_markers          %d" $drc_count]
 set added_to {}
 foreach entry $chain_report { dict incr added_to [lindex $entry 0] }
+set longest 0.0
+foreach entry $chain_report { set longest [expr {max($longest, [lindex $entry 3])}] }
+puts $handle [format "scan_link_longest_um %.1f" $longest]
 foreach index [lsort -integer [dict keys $added_to]] {
     puts $handle [format "scan chain %-2d %d flops, %d added" $index \
         [expr {[lindex $lengths $index] + [dict get $added_to $index]}] [dict get $added_to $index]]

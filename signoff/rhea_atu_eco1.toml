@@ -25,7 +25,7 @@ reason = "the 39 registers that the ECO adds are new sinks of the clock tree; no
 # From the estimate of the ECO plan, section 3
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 330
 
 [[goal]]
 figure = "cells_removed"
