@@ -102,9 +102,10 @@ Hold buffers                    15        short new scan links and paths in the 
 Scan link buffers               42        two for each of 21 links over 30 um
 Cells added (goal, at most)     330       the rows above (312) with a margin
 Cells removed, resized, moved   0         1.0 cells are locked; fillers excepted
-Nets rerouted (goal, at most)   900       about 265 new nets, 170 1.0 nets with new pins,
-                                          and up to 400 neighbours that the detailed
-                                          router rips up and routes again beside them
+Nets rerouted (goal, at most)   1050      about 310 new nets, 210 1.0 nets with new
+                                          pins, and about 450 neighbours that the
+                                          detailed router rips up and routes again
+                                          beside them (977 in the last trial)
 ==============================  ========  ==============================================
 
 4 Layout

@@ -103,7 +103,7 @@ def main():
             fields = line.split()
             if fields and fields[0] in ("flop", "cell"):
                 added.add(fields[1])
-    added |= {name for name in components if name.startswith("eco1_hold")}
+    added |= {name for name in components if name.startswith(("eco1_hold", "eco1_scan"))}
     missing = [name for name in added if name not in components]
     if missing or not added:
         fail(f"{len(missing)} cells of the patch are not placed in {eco_def}")

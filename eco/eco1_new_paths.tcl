@@ -27,7 +27,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 foreach inst [$block getInsts] {
-    if {[string match eco1_hold* [$inst getName]]} { dict set added [$inst getName] 1 }
+    if {[string match eco1_hold* [$inst getName]] || [string match eco1_scan* [$inst getName]]} { dict set added [$inst getName] 1 }
 }
 if {![dict size $added]} { error "$patch names no cell" }
 

@@ -6,7 +6,7 @@
 
 Draws the die with the macros of the floorplan report, every standard cell as a grey dot, and the
 cells that ECO 1 added (those of PATCH_FILE and the hold buffers named
-eco1_hold*) as red squares, two pixels a micron.
+eco1_hold* and eco1_scan*) as red squares, two pixels a micron.
 """
 
 import re
@@ -103,7 +103,7 @@ def main():
         if master.startswith(("FILLER", "TAPCELL", "fakeram")):
             continue
         px, py = x * SCALE // units, y * SCALE // units
-        if name in added or name.startswith("eco1_hold"):
+        if name in added or name.startswith(("eco1_hold", "eco1_scan")):
             marks.append((px, py))
             found += 1
         else:

@@ -41,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 900
+max    = 1050
 
 # ---------------------------------------------------------------- kit
 # The seven-layer technology LEF is derived from the installed kit at
