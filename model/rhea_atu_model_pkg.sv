@@ -153,6 +153,76 @@ package rhea_atu_model_pkg;
                      answer.status, answer.node, answer.route, answer.paddr, answer.epoch);
   endfunction
 
+  // ---------------------------------------------------------------- ECO 1: uncorrectable location
+  // Place of one uncorrectable word, as UNCORRECTABLE_LOCATION gives it
+  typedef struct packed {
+    logic       bank;
+    logic [7:0] set;
+    logic [1:0] way;
+    logic       data;
+    logic       scrub;
+  } place_t;
+
+  typedef struct packed {
+    logic   valid;
+    logic   lost;
+    place_t place;
+  } location_t;
+
+  function automatic logic [31:0] location_word(location_t location);
+    logic [31:0] word;
+    word        = '0;
+    word[0]     = location.valid;
+    word[1]     = location.lost;
+    word[4]     = location.place.data;
+    word[5]     = location.place.scrub;
+    word[9:8]   = location.place.way;
+    word[12]    = location.place.bank;
+    word[23:16] = location.place.set;
+    return word;
+  endfunction
+
+  // The same word, by either source
+  function automatic bit same_word(place_t one, place_t other);
+    return one.bank == other.bank && one.set == other.set && one.way == other.way && one.data == other.data;
+  endfunction
+
+  // Bank 0 before bank 1, then a way field of the tag word before a data
+  // word, then the lower way
+  function automatic bit place_first(place_t one, place_t other);
+    if (one.bank != other.bank) return !one.bank;
+    if (one.data != other.data) return !one.data;
+    return one.way < other.way;
+  endfunction
+
+  // The word kept of those found at one clk edge
+  function automatic int location_pick(place_t found [$]);
+    int best;
+    best = 0;
+    for (int index = 1; index < found.size(); index++) begin
+      if (place_first(found[index], found[best])) best = index;
+    end
+    return best;
+  endfunction
+
+  // The register after one clk edge, with the words found at that edge
+  // and a clearing access taken there. The held word found again changes
+  // nothing.
+  function automatic location_t location_step(location_t location, place_t found [$], bit clear);
+    location_t next;
+    next = clear ? location_t'('0) : location;
+    if (found.size() > 0) begin
+      if (next.valid) begin
+        foreach (found[index]) if (!same_word(found[index], next.place)) next.lost = 1'b1;
+      end else begin
+        next.valid = 1'b1;
+        next.lost  = found.size() > 1;
+        next.place = found[location_pick(found)];
+      end
+    end
+    return next;
+  endfunction
+
   // ---------------------------------------------------------------- walker's table entry
   // One mapping of a key over time. A request accepted at or after
   // retire_time never carries it, no response before start_time carries it, and
@@ -261,6 +331,11 @@ package rhea_atu_model_pkg;
     int             install_passed;
     int             install_allowed;
 
+    // ECO 1: UNCORRECTABLE_LOCATION, off unless the bench of ECO 1 or later
+    // sets it, so that 0x164 stays an unlisted address
+    bit             location_on;
+    location_t      location;
+
     function new();
       now                         = 0;
       errors                      = 0;
@@ -287,6 +362,8 @@ package rhea_atu_model_pkg;
       bounds_percent              = 0;
       turn_valid                  = 1'b0;
       install_watch               = 1'b0;
+      location_on                 = 1'b0;
+      location                    = '0;
       foreach (job_committed[job]) job_committed[job] = '0;
       for (int epoch = 0; epoch < 4; epoch++) begin
         elements[epoch]     = 0;
@@ -495,6 +572,7 @@ package rhea_atu_model_pkg;
       held_valid                  = 1'b0;
       turn_valid                  = 1'b0;
       install_watch               = 1'b0;
+      location                    = '0;
       fill_dropped_expected       = 0;
       completion_dropped_expected = 0;
       last_progress               = now;
@@ -760,6 +838,52 @@ package rhea_atu_model_pkg;
       if (!install_seen) fail("the watched fill was never taken");
       if (!install_answered) fail("the waiter of the watched fill was never answered");
       return install_passed;
+    endfunction
+
+    // ---------------------------------------------------------------- ECO 1: uncorrectable location
+    // The model has no cycle timing, so the bench reports the words that a
+    // read found, one clk edge a call. presetn leaves the register alone.
+    function void location_found(place_t found [$]);
+      if (location_on) location = location_step(location, found, 1'b0);
+    endfunction
+
+    // A read or a write of the register: gives what a read returns, and clears it
+    function logic [31:0] location_access();
+      logic [31:0] word;
+      word     = location_word(location);
+      location = '0;
+      return word;
+    endfunction
+
+    // What a clearing read returns and what the register holds after it,
+    // for each edge at which the access may be taken against single words
+    // found at consecutive edges: before the first, at each, after the last.
+    // The register is left cleared, as the bench reads it once more.
+    function void location_clear_outcomes(place_t found [$], output logic [31:0] reads [$],
+                                          output logic [31:0] afters [$]);
+      location_t   state;
+      place_t      one [$];
+      logic [31:0] read_word;
+      reads.delete();
+      afters.delete();
+      for (int clear_at = -1; clear_at <= found.size(); clear_at++) begin
+        state     = location;
+        read_word = location_word(state);
+        if (clear_at < 0) state = '0;
+        for (int edge_index = 0; edge_index < found.size(); edge_index++) begin
+          if (edge_index == clear_at) read_word = location_word(state);
+          one.delete();
+          one.push_back(found[edge_index]);
+          state = location_step(state, one, edge_index == clear_at);
+        end
+        if (clear_at == found.size()) begin
+          read_word = location_word(state);
+          state     = '0;
+        end
+        reads.push_back(read_word);
+        afters.push_back(location_word(state));
+      end
+      location = '0;
     endfunction
 
     // ---------------------------------------------------------------- walks and completions

@@ -15,7 +15,10 @@ rhea_atu,setup_slack_ns,0.028353
 rhea_atu,synth_cells,45072
 rhea_atu,timed_endpoints,43274
 rhea_atu,wire_length_um,571806
-rhea_atu_eco1,cell_area_um2,9008.91
+rhea_atu_eco1,bench_hit_latency_cycles,9
+rhea_atu_eco1,bench_miss_rate,0.0245
+rhea_atu_eco1,bench_translations_per_cycle,1.765
+rhea_atu_eco1,cell_area_um2,9012.48
 rhea_atu_eco1,core_area_um2,29827
 rhea_atu_eco1,die_area_um2,30581
 rhea_atu_eco1,excepted_endpoints,328
@@ -23,8 +26,8 @@ rhea_atu_eco1,exceptions,12
 rhea_atu_eco1,hold_slack_ns,0.006198
 rhea_atu_eco1,max_delays_ns,10.941
 rhea_atu_eco1,period_ns,0.941
-rhea_atu_eco1,power_mw,76.6656
-rhea_atu_eco1,setup_slack_ns,0.027797
+rhea_atu_eco1,power_mw,76.695
+rhea_atu_eco1,setup_slack_ns,0.027515
 rhea_atu_eco1,synth_cells,44104
 rhea_atu_eco1,timed_endpoints,43430
-rhea_atu_eco1,wire_length_um,581046
+rhea_atu_eco1,wire_length_um,583716
