@@ -14,8 +14,9 @@ reviewed before design work began, from the requirements and the plan
 alone. Every finding was shown with a concrete failing case worked by
 hand, and the plan was corrected before any RTL was written. A second
 review covered migration, reset, epoch counting, fill precedence and
-the power grid once the interface specification had been written. Each
-row below names the test or run that keeps the fix in place. Severity
+the power grid once the interface specification had been written, and
+a third review covered functional ECO 1. Each row below names the test
+or run that keeps the fix in place. Severity
 is serious where the case gives a wrong result, a loss or a missed
 limit, and moderate where it costs performance or a margin.
 
@@ -222,7 +223,130 @@ follows.
      - IR analysis at placement (2.41% VDD, 2.39% VSS in run 5). Sign-off
        ir on the routed layout (1.76% VDD, 1.80% VSS in run 5).
 
-4 Found sound
+4 Review of functional ECO 1
+============================
+
+Functional ECO 1 (UNCORRECTABLE_LOCATION, release 1.1) was reviewed by
+an engineer with no part in it, from the requirements, the block
+specification, the ECO plan and the interface specification, with the
+RTL patch read to confirm each case. The cases and how the ECO answers
+them are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 1.0 testbench reads and writes 0x164 as an unlisted address and
+       expects PSLVERR, so it fails on the patched RTL, and nothing tested
+       the new register.
+     - serious
+     - The ECO's testbench patch takes 0x164 off the unlisted addresses
+       and adds the register's phases to existing runs. The reference
+       model holds the register from ECO 1 on.
+     - The ECO's bench, coverage and mutants in sign-off (run 11: every
+       run passes, 96.8 % of lines, 29 of 30 and 19 of 20 mutants).
+   * - E2
+     - Three chains grown by 12, 12 and 15 flops leave the clk chains
+       15 flops apart, and the floorplan check allows one.
+     - serious
+     - The 39 flops are spread over the fifteen clk chains, one to three
+       each, to 677 and 678 flops (ECO plan, section 6).
+     - Floorplan check on the ECO's layout (scan/balance, chains,
+       coverage). Scan shift simulation of every chain.
+   * - E3
+     - A location field ORed into the read data flop's D input by address
+       alone is taken into the held read data after the access, so a
+       later find corrupts the value that software reads.
+     - serious
+     - The OR is gated by the load strobe of a read of 0x164 (execute,
+       no write, address 0x164), where the 1.0 logic gives 0 (ECO plan,
+       section 3). The first trial layout had the gate with the wrong
+       polarity of the write flag, and sign-off's equivalence check
+       failed 15 read data registers on it.
+     - Equivalence of the ECO's layout with the resynthesized RTL, in
+       sign-off and in the project's own proof.
+   * - E4
+     - A place register clocked from a gated branch of its neighbours
+       (stage 6 or the result register) misses a scrub read that no
+       access follows, and the wrong set is logged.
+     - serious
+     - Every new flop takes the clock net of the nearest 1.0 register on
+       the ungated clock, chosen from the registers whose clock is clk
+       itself in the new netlist.
+     - Equivalence (clocks and next states). The frozen clock tree shows
+       the 39 new sinks and no other change.
+   * - E5
+     - A read of 0x164 that presetn abandons after the main domain took
+       it clears the register, and the location is lost. Sections 9 and
+       10 said that main-domain registers keep their values through
+       presetn.
+     - serious
+     - Kept as specified by the change, which asks for a read that
+       clears. Sections 8.1, 9 and 10 now state the case, so that
+       software knows an abandoned read may have cleared the register.
+     - The reset_apb run of the ECO's bench, which sweeps presetn
+       across a clearing access and accepts the register cleared only
+       where that access was abandoned.
+   * - E6
+     - A bad data word in a valid way is found again by every lookup of
+       its set until its own key or the scrubber removes it, so lost was
+       set by the same word and told software nothing.
+     - moderate
+     - The held word found again alone in its bank (same bank, set, way
+       and word) leaves lost clear. Any other word sets it (interface
+       specification, section 8.1).
+     - The ecc run of the ECO's bench (the held word found again, then
+       another word).
+   * - E7
+     - The read data path is the one new path near its limit: the 1.0
+       path at the read data flops has about 75 ps, and an OR2 costs 48
+       to 63 ps there.
+     - moderate
+     - Low-Vt OR2 placed at each flop. The worst new path at SS has
+       +67.5 ps on sign-off's parasitics in run 11 and +42.1 ps on the
+       project's extraction.
+     - Sign-off slack on the ECO's layout, and ``make eco1-new-paths``.
+   * - E8
+     - New sinks on 1.0 clock leaves and wires moved by the router shift
+       1.0 paths with little hold, such as stage 6 to the result
+       register (20.8 ps) and the count to the counters (23.7 ps).
+     - moderate
+     - The ECO's sign-off times the whole layout in both modes at every
+       corner. Only new ends are padded by the script.
+     - Sign-off slack, clocks and electrical on the ECO's layout.
+   * - E9
+     - "One rising edge before COUNT_UNCORRECTABLE" cannot be seen over
+       the asynchronous APB handshake.
+     - minor
+     - Reworded as a rule that a port test can check: a read of the
+       register that starts after a count was read shows a location or
+       lost.
+     - The ecc run of the ECO's bench.
+   * - E10
+     - Wording: a tag field with a corrected single-bit error counts; the
+       counter saturates while finds still count; RC now has two
+       behaviours; a write returns no register.
+     - minor
+     - Sections 8.1, 9 and 11 reworded.
+     - Reading of the interface specification.
+
+The review found sound the field layout of the register and its read
+data, the order of capture (lower way, tag field before data word, bank
+0 before bank 1), the clear against a find in the same cycle in each of
+its cases, the resets of both domains, the scan flops and the absence
+of a new crossing, and the margins of the bank paths (stage 6 to the
+place registers over 300 ps at SS, the count to the configuration unit
+528 ps). It checked these with a small bench around the configuration
+unit, 17 of 17 cases passing and one mutant of the clear caught, and
+with timing queries on the 1.0 database.
+
+5 Found sound
 =============
 
 The reviews also recomputed the following and found them correct:

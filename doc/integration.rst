@@ -17,10 +17,74 @@ outline was frozen with the RTL. The port behaviour is given in the
 Rhea-ATU interface specification and the implementation in the Rhea-ATU
 block specification.
 
-This is release 1.0. Every measured figure below comes from run 8, the
-release run on a clean checkout at commit c71e5bf, or from the
-project's own checks in the same build. Each table of figures names
+This is release 1.1, made from release 1.0 by functional ECO 1, which
+adds the register UNCORRECTABLE_LOCATION (interface specification,
+section 8.1). Every measured figure below comes from run 11, the
+release run on a clean checkout at commit 3a04fc0, or from the
+project's own checks in the same build, unless the table names run 8,
+the release run of 1.0 at commit c71e5bf. Each table of figures names
 its run in its last column.
+
+1.1 Changes from release 1.0
+----------------------------
+
+The ECO was made on the signed-off 1.0 layout. Every 1.0 cell kept its
+place, size and pins' nets except for 16 pins rewired to new cells, and
+the outline, pins and clock tree cells are those of 1.0. What this
+means for the chip is given below. The view comparison is
+``eco/eco1_view_diff.py`` on the views of runs 8 and 11.
+
+=======================  ==========================================================  ===
+Item                     Release 1.1 against 1.0                                     Run
+=======================  ==========================================================  ===
+Register map             UNCORRECTABLE_LOCATION at 0x164, which ended with PSLVERR   \-
+                         in 1.0. Every other register is unchanged.
+Ports and pins           Unchanged: the LEF view is identical line for line, and     11
+                         the netlist has the same port declarations.
+Port budgets, SDC        Unchanged constraints. The written SDC views differ only    11
+                         in the register chosen as the reference pin of the port
+                         delays, nearest the mean clock arrival of the new tree.
+Timing model             New Liberty from the ECO's layout, with the same pins and   11
+                         tables. The largest change of a table is +13.4 ps at SS,
+                         on the clock-to-output of scan_out[10]. Section 8.2
+                         gives the minimum periods, and section 1.2 the margins
+                         inside the block.
+Clock insertion          39 new sinks on the clk tree, no tree cell changed.         11
+                         Insertion moves by 1.1 ps at most, skew by 0.2 ps
+                         (section 3).
+Scan chains              The 39 new flops join the clk chains, 677 or 678 flops      11
+                         each (section 2.4).
+Supply current           109.56 mA a rail at TT against 109.35 mA (section 5.2).     11
+Outline, orientation,    Unchanged.                                                  \-
+keep-out, resets, modes
+=======================  ==========================================================  ===
+
+1.2 Timing margin inside the block
+----------------------------------
+
+Flat timing at the chip level reads hold inside a block a few
+picoseconds worse than the block alone, and takes that from the margins
+below. The block's own worst slacks at sign-off are as follows, with
+the new paths of the ECO apart.
+
+==============================  ========  =========================================================  ===
+Check                           Slack     Path                                                       Run
+==============================  ========  =========================================================  ===
+Setup at SS, whole block        +27.8 ps  fill_rsp_vnode[19] (input, port budget) to the clock       11
+                                          gate enable of miss-queue entry 12
+Hold at FF, whole block         +6.2 ps   miss-queue entry 3 to entry 4, stored_mapping[55], a       11
+                                          scan link timed in the func mode
+Setup at SS, new paths          +67.5 ps  access_word[2] through the read multiplexer and the        11
+                                          location merge into cfg_read_data[12]
+Hold at FF, new paths           +10.8 ps  a scan link into u_bank0/u_read/uncorrectable_place[7]     11
+==============================  ========  =========================================================  ===
+
+The hold margin of 6.2 ps at FF is that of 1.0, on the same scan link,
+which the func mode times too, because the flop's hold check on SI
+does not depend on scan_en. Flat
+timing that reads 4 to 6 ps worse inside a block leaves it 0.2 to
+2.2 ps, so the chip's clock tree must not deliver clk to an instance
+later at FF than the timing model's clock tree path tables say.
 
 2 Pins
 ======
@@ -113,12 +177,13 @@ the simulator by ``make scan-shift``, as follows.
 ===============================  =====  =====  =======  ===
 Chains                           Clock  Flops  Inverts  Run
 ===============================  =====  =====  =======  ===
-0 to 2, 4 to 10 and 12 to 14     clk    675    yes      8
-3 and 11                         clk    676    no       8
-15                               pclk   89     yes      8
+0 to 10                          clk    678    no       11
+11 to 14                         clk    677    yes      11
+15                               pclk   89     yes      11
 ===============================  =====  =====  =======  ===
 
-The chains hold 10,216 scan flops. The four synchronizer flops of the
+The chains hold 10,255 scan flops, 39 more than in release 1.0, where
+the clk chains held 675 or 676 flops. The four synchronizer flops of the
 two reset domains are the only registers without scan.
 
 3 Clocks
@@ -129,7 +194,7 @@ at x = 3.984 um, 4 um from the southwest corner. pclk runs at 100 MHz,
 asynchronous to clk, and enters on the south edge at x = 147.216 um.
 
 The insertion delay is counted from the clock pin to every register and
-macro clock pin (10,149 on clk, 91 on pclk), with the constraints'
+macro clock pin (10,188 on clk, 91 on pclk), with the constraints'
 driving cell and the 5% late derate. The skew is taken over the same
 pins. The limits are 350 ps of insertion and 80 ps of skew on clk. The
 project's clock tree check (``make route``) and the sign-off mean
@@ -138,12 +203,12 @@ arrival give the following.
 ======  =====  ========  ========  =========  =========  ===
 Corner  Clock  Min (ps)  Max (ps)  Skew (ps)  Mean (ps)  Run
 ======  =====  ========  ========  =========  =========  ===
-SS      clk    265.2     318.7     53.5       256.7      8
-TT      clk    198.2     239.8     41.7       192.6      8
-FF      clk    159.0     195.3     36.3       157.0      8
-SS      pclk   73.0      75.3      2.3        66.7       8
-TT      pclk   52.8      57.0      4.2        48.9       8
-FF      pclk   42.0      47.1      5.0        39.5       8
+SS      clk    266.1     319.8     53.7       257.6      11
+TT      clk    198.7     240.3     41.5       193.3      11
+FF      clk    159.5     195.7     36.2       157.6      11
+SS      pclk   73.2      75.4      2.2        66.8       11
+TT      pclk   52.9      57.1      4.2        49.0       11
+FF      pclk   42.1      47.1      5.0        39.5       11
 ======  =====  ========  ========  =========  =========  ===
 
 The chip clock tree must deliver clk to each instance early by the
@@ -251,17 +316,17 @@ of the macro columns (x = 46.6 and 165.6 um).
 ======  =====  ==========  ==========  ==========  ==========  ===
 Rail    Edge   West (mA)   Banks (mA)  East (mA)   Total (mA)  Run
 ======  =====  ==========  ==========  ==========  ==========  ===
-VDD     North  5.87        44.02       1.76        51.65       8
-VDD     South  5.42        49.97       2.32        57.71       8
-VSS     North  6.74        44.63       3.26        54.64       8
-VSS     South  5.62        45.96       3.12        54.71       8
+VDD     North  5.86        44.10       1.76        51.72       11
+VDD     South  5.43        50.10       2.32        57.84       11
+VSS     North  6.74        44.72       3.26        54.73       11
+VSS     South  5.63        46.08       3.12        54.84       11
 ======  =====  ==========  ==========  ==========  ==========  ===
 
-The total is 109.35 mA on each rail, 76.54 mW at 0.7 V, of which the
-macros draw 57.94 mW. The largest current through one pin is 2.32 mA on
+The total is 109.56 mA on each rail, 76.70 mW at 0.7 V, of which the
+macros draw 57.94 mW (release 1.0: 109.35 mA, 76.54 mW). The largest current through one pin is 2.32 mA on
 VDD and 1.79 mA on VSS. The macro power rests on the typical-only macro
 Liberty and is an estimate. The block specification budgets 126 mA a
-rail (section 8.2), about 15% above run 8, and the chip grid should
+rail (section 8.2), about 15% above run 11, and the chip grid should
 carry that budget, split between the edges as above.
 
 5.3 IR budget
@@ -278,13 +343,14 @@ rest of the chip budget to the chip grid, as follows.
 Item                                        VDD                  VSS                  Run
 ==========================================  ===================  ===================  ===
 Limit of the block, from its M7 pins        3.0% (21.0 mV)       3.0% (21.0 mV)       \-
-Static drop of the block, sign-off          1.76% (12.3 mV)      1.80% (12.6 mV)      8
-Worst point, x and y in um                  157.2, 80.0          157.2, 79.6          8
+Static drop of the block, sign-off          1.76% (12.3 mV)      1.80% (12.6 mV)      11
+Worst point, x and y in um                  157.2, 80.0          95.7, 79.6           11
 Left to the chip grid, supply to pins       chip budget - 3.0%   chip budget - 3.0%   \-
 ==========================================  ===================  ===================  ===
 
-The worst point lies under the middle data macro of bank 1 in both
-rails. The chip should plan against the 3% limit and not the measured
+The worst point lies under the middle data macro of bank 1 on VDD and
+under that of bank 0 on VSS, where release 1.0 had bank 1 on both, with
+the drop within 0.004 points of 1.0. The chip should plan against the 3% limit and not the measured
 figure, because the measured drop rests on the estimated macro power.
 The block assumes that every pin on both edges sits at the same
 potential, and that the chip grid carries the currents of section 5.2
@@ -371,13 +437,16 @@ The chip logic around the block must keep the following rules:
 8.1 Views and manifest
 ----------------------
 
-``make views`` builds every view from the routed database of the ECO
-stage (7_eco), which the final stage writes unchanged into the DEF and
-GDS that sign-off reads. Each corner's Liberty and SPEF is written in a
-session of its own. The views are as follows.
+The views of release 1.1 are those of functional ECO 1, which ``make``
+builds under build/eco1/views from the ECO's routed database (7_eco in
+build/eco1/flow), with the same scripts as the views of release 1.0
+under build/views. The final stage writes that database unchanged into
+the DEF and GDS that sign-off reads. Each corner's Liberty and SPEF is
+written in a session of its own. The views are as follows.
 
 ================  ==========================  ==========================================
-View              Files under build/views     Made from
+View              Files under build/eco1/     Made from
+                  views
 ================  ==========================  ==========================================
 GDS               rhea_atu.gds                The final GDS, the 7_eco database merged
                                               with the cells' GDS, with no shape above M7
@@ -400,10 +469,13 @@ MANIFEST.txt in the same folder is generated by
 view with the stage and corner it came from and its sha256, the commit
 of the work tree (marked ``-dirty`` where the work tree differs from it,
 untracked files included), and the sha256 of the 7_eco database and of
-the final DEF. A reader ties the views to the signed-off layout by
-matching the GDS and DEF checksums with the inputs listed in the
-sign-off report. In run 8 the GDS view and the final GDS that sign-off
-read have the same checksum, and so do the final DEF and its input.
+the final DEF. The manifest of the ECO's views also names the start
+database, the signed-off final DEF of release 1.0, with its sha256. A
+reader ties the views to the signed-off layout by matching the GDS and
+DEF checksums with the inputs listed in the sign-off report. In run 11
+the GDS view and the final GDS that sign-off read have the same
+checksum, and so do the final DEF and its input, and the start DEF
+equals the final DEF of release 1.0 that the same run signed off.
 
 The view check confirms the following. Every file exists. The LEF and
 every Liberty hold every port of the netlist with its direction. Every
@@ -415,8 +487,9 @@ The GDS has one top cell, no shape on V7, M8, V8, M9 or V9, and a layout
 for every cell but the two black-box macros. The kit scripts equal the
 committed ones, and the manifest lists every view with its present
 checksum. The clock-to-output and minimum period fall from SS to TT to
-FF on every arc. Run 8 built the views, the kit copies and the manifest
-and ran every part of the check, with no failure.
+FF on every arc. Run 11 built the views, the kit copies and the
+manifest of both releases and ran every part of the check on each, with
+no failure.
 
 8.2 Timing model
 ----------------
@@ -430,9 +503,9 @@ follows.
 ======  ==============  ==================  ===================  ===
 Corner  Conditions      clk minimum (ps)    pclk minimum (ps)    Run
 ======  ==============  ==================  ===================  ===
-SS      0.63 V, 100 C   922.4               632.8                8
-TT      0.70 V, 25 C    675.7               452.7                8
-FF      0.77 V, 0 C     546.5               351.9                8
+SS      0.63 V, 100 C   922.5               633.6                11
+TT      0.70 V, 25 C    675.7               453.3                11
+FF      0.77 V, 0 C     546.5               352.2                11
 ======  ==============  ==================  ===================  ===
 
 The model leaves out the following, and the chip must allow for it:
@@ -446,9 +519,9 @@ The model leaves out the following, and the chip must allow for it:
   alone.
 * The SPEF and the timing models come from the project's extraction,
   which gives about 12% more wire capacitance than the sign-off
-  command's. Inside the block this reads 10 ps worse at SS (worst setup
-  +18.6 ps against +28.4 ps in run 8), so the views err on the safe
-  side.
+  command's. Inside the block this reads about 10 ps worse at SS (worst
+  setup +18.5 ps against +27.5 ps in run 11), so the views err on
+  the safe side.
 * The model has no power data. The rail current of section 5.2 stands in
   for it.
 * The handshake bounds between clk and pclk, which the constraints write

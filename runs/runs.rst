@@ -26,6 +26,9 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 7      17f86e1  make signoff     +28.4     0         +6.2       2,730     0      15,205
 8      c71e5bf  make release     +28.4     0         +6.2       2,730     0      15,205
 9      5228e76  CI (make test)   \-        \-        \-         \-        \-     15,205
+10     fe2b7a9  ECO 1 trials     +27.5     0         +6.2       \-        0      15,196
+11     3a04fc0  make release     +27.5     0         +6.2       \-        0      15,196
+12     3a04fc0  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -38,6 +41,17 @@ fixed at the frozen outline, and run 8 is release 1.0, made under the
 sign-off command's release bars. Run 9 is ``.ci/run`` on a clean clone
 with an empty HOME after the release, for the testbench that catches
 mutant 101 (13 min 41 s on 7 threads, mutants 29 of 30 and 19 of 20).
+
+Runs 10 to 12 are functional ECO 1. Their figures are those of the ECO's
+layout, and the area that of the ECO's resynthesized netlist, which
+serves only the equivalence checks. Run 10 is the series of trial
+layouts of the ECO script with partial and whole sign-off runs of the
+ECO's configuration, the last at commit fe2b7a9 with the layout that
+run 11 rebuilt. Run 11 is release 1.1, ``make release`` on a clean
+checkout, which rebuilt release 1.0 (its layout equal to that of run 8
+byte for byte) and then the ECO, and signed off both. The ECO routes
+incrementally, so no global-route overflow applies. Run 12 is
+``.ci/run`` on a clean clone of the release commit with an empty HOME.
 
 The global routes that detailed routing started from are given for
 every routed run from run 5 on in the table below. Overflow counts
@@ -60,5 +74,6 @@ The records of the runs that decided something are
 ``2026-12-22-trial-placement.rst`` (runs 1 and 2),
 ``2026-12-22-first-route.rst`` (run 3),
 ``2026-12-22-whole-signoff.rst`` (runs 4 to 6),
-``2026-12-22-frozen-outline.rst`` (run 7) and
-``2026-12-22-release-1.0.rst`` (runs 8 and 9).
+``2026-12-22-frozen-outline.rst`` (run 7),
+``2026-12-22-release-1.0.rst`` (runs 8 and 9) and
+``2026-12-23-eco1-release-1.1.rst`` (runs 10 to 12).

@@ -9,82 +9,109 @@ epoch counting, a scrubber and an APB configuration port. It is one flat
 block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 1.0625 GHz.
 
-![Routed layout](doc/images/rhea_atu_layout.png)
+![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
-**Release 1.0** of the block is commit c71e5bf (tag `rhea_atu-1.0`).
-`make release` on a clean checkout of that commit rebuilt the block
-from an empty build folder to GDS, ran the protocol models and every
-project check, gave SIGNOFF PASS under the sign-off command's release
-bars (`signoff run signoff/rhea_atu.toml --release`) in the modes func
-and shift at SS, TT and FF, and built the hand-off views and their
-manifest from the signed-off database (run 8 in `runs/`). Nothing is
-listed in `signoff/pending`. The chip team's notes are in
+**Release 1.1** of the block is commit 3a04fc0 (tag `rhea_atu-1.1`).
+It is release 1.0 with functional ECO 1, which adds the register
+UNCORRECTABLE_LOCATION at 0x164 (interface specification, section 8.1).
+The ECO is a script on the signed-off 1.0 database: 312 cells added, no
+1.0 cell moved, resized or removed, and the outline, pins and clock tree
+cells of 1.0 kept (`eco/README.rst`). `make release` on a clean checkout
+of that commit rebuilt release 1.0 and then the ECO from an empty build
+folder, ran every project check on both layouts, gave SIGNOFF PASS under
+the sign-off command's release bars for both `signoff/rhea_atu.toml` and
+`signoff/rhea_atu_eco1.toml`, and built the hand-off views and their
+manifest from the ECO's signed-off database (run 11 in `runs/`). Nothing
+is listed in `signoff/pending`. The chip team's notes are in
 `doc/integration.rst`.
+
+**Release 1.0** is commit c71e5bf (tag `rhea_atu-1.0`, run 8). Its RTL,
+testbench and flow scripts are unchanged in release 1.1, and the
+reference model holds the new register behind a setting that the 1.0
+testbench leaves off. Run 11 rebuilt the 1.0 layout byte for byte in
+the final DEF and netlist, and signed it off again with the figures of
+run 8.
 
 The RTL is frozen at commit 38c89fd, and the outline with it: the die
 is a fixed setting of the flow, 191.646 x 159.570 um. From there on, an
-RTL or outline change needs a reason from a report, a review or a
-failing test, recorded in `runs/`.
+RTL change comes as a functional ECO on the signed-off database, with
+its RTL and testbench change as patches in `eco/`.
 
 ## Targets and results
 
-Figures come from run 8 in `runs/` (`make release` on a clean checkout
-at commit c71e5bf), unless another run is named. Runs 5 to 8 share one
-layout, cell for cell. The margin is what is left between the measured
-figure and the limit.
+Figures of release 1.1 come from run 11 in `runs/` (`make release` on a
+clean checkout at commit 3a04fc0), those of release 1.0 from run
+8, unless another run is named. The margin is that of release 1.1,
+between the measured figure and the limit.
 
-| Target | Limit | Measured | Margin | Run |
+| Target | Limit | 1.1 (run 11) | Margin | 1.0 (run 8) |
 |---|---|---|---|---|
-| Translations per cycle (workload) | >= 1.4 | 1.765 (miss rate 2.45 %) | 0.365 | 8, bench |
-| Conflict-free hit latency | <= 10 cycles | 9 | 1 cycle | 8, bench |
-| Setup WNS func, SS / TT / FF | >= 0 | +28.4 / +147.8 / +204.9 ps | 28.4 ps at SS | 8 |
-| Hold WNS func, SS / TT / FF | >= 0 | +20.3 / +13.1 / +6.2 ps | 6.2 ps at FF | 8 |
-| Setup WNS shift, SS / TT / FF | >= 0 | +707.9 / +782.5 / +825.3 ps | 707.9 ps at SS | 8 |
-| Hold WNS shift, SS / TT / FF | >= 0 | +20.3 / +13.1 / +6.2 ps | 6.2 ps at FF | 8 |
-| TNS, every mode and corner | 0 | 0 | | 8 |
-| Clock insertion, SS (own check) | <= 350 ps | 265.2 to 318.7 ps | 31.3 ps | 8, `make route` |
-| Clock skew, SS / TT / FF (own check) | <= 80 ps | 53.5 / 41.7 / 36.3 ps | 26.5 ps at SS | 8, `make route` |
-| Static IR, VDD / VSS | <= 3 % | 1.76 / 1.80 % | 1.24 / 1.20 points | 8 |
-| Static IR at placement, VDD / VSS | <= 2.5 % | 2.41 / 2.39 % | 0.09 / 0.11 points | 8, `make place` |
-| Power, workload at TT | estimate | 76.5 mW | | 8 |
-| Die area | <= 30,581 um2 | 30,581 um2 | 0 (fixed outline) | 8 |
-| M7 / M6 grid track share | <= 30 / 12 % | 29.18 / 11.50 % | 0.82 / 0.50 points | 8, `make floorplan` |
-| SLVT share of cells (routed) | <= 28 % | 19.6 % | 8.4 points | 8, `make final` |
-| DRC, LVS, routing, antenna | clean | clean (deck on 64 of 320 windows) | | 8 |
-| M8, M9, V7, V8 shapes in GDS | none | none | | 8, `make final` |
-| Lines / branches covered | >= 90 % | 96.8 / 96.1 % | 6.8 / 6.1 points | 8 |
-| Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 3 / 5 mutants | 9, `make function` (run 8: 18 of 20) |
-| Cells (synthesized) | <= 100,000 | 45,072 | 54,928 | 8 |
-| Placed instances (taps aside) | about 50,000 | 50,741 (depth 16; 49,214 at 15) | | 8, `make place` |
+| Translations per cycle (workload) | >= 1.4 | 1.765 (miss rate 2.45 %) | 0.365 | 1.765 |
+| Conflict-free hit latency | <= 10 cycles | 9 | 1 cycle | 9 |
+| Setup WNS func, SS / TT / FF | >= 0 | +27.5 / +148.7 / +204.7 ps | 27.5 ps at SS | +28.4 / +147.8 / +204.9 ps |
+| Hold WNS func, SS / TT / FF | >= 0 | +15.8 / +11.5 / +6.2 ps | 6.2 ps at FF | +20.3 / +13.1 / +6.2 ps |
+| Setup WNS shift, SS / TT / FF | >= 0 | +707.6 / +782.2 / +825.2 ps | 707.6 ps at SS | +707.9 / +782.5 / +825.3 ps |
+| Hold WNS shift, SS / TT / FF | >= 0 | +15.8 / +11.5 / +6.2 ps | 6.2 ps at FF | +20.3 / +13.1 / +6.2 ps |
+| TNS, every mode and corner | 0 | 0 | | 0 |
+| Clock insertion, SS (own check) | <= 350 ps | 266.1 to 319.8 ps | 30.2 ps | 265.2 to 318.7 ps |
+| Clock skew, SS / TT / FF (own check) | <= 80 ps | 53.7 / 41.5 / 36.2 ps | 26.3 ps at SS | 53.5 / 41.7 / 36.3 ps |
+| Static IR, VDD / VSS | <= 3 % | 1.76 / 1.80 % | 1.24 / 1.20 points | 1.76 / 1.80 % |
+| Static IR at placement, VDD / VSS | <= 2.5 % | 2.41 / 2.39 % (1.0 placement) | 0.09 / 0.11 points | 2.41 / 2.39 % |
+| Power, workload at TT | estimate | 76.7 mW | | 76.5 mW |
+| Die area | <= 30,581 um2 | 30,581 um2 | 0 (fixed outline) | 30,581 um2 |
+| M7 / M6 grid track share | <= 30 / 12 % | 29.18 / 11.50 % | 0.82 / 0.50 points | 29.18 / 11.50 % |
+| SLVT share of cells (routed) | <= 28 % | 19.5 % | 8.5 points | 19.6 % |
+| DRC, LVS, routing, antenna | clean | clean (deck on 64 of 320 windows) | | clean |
+| M8, M9, V7, V8 shapes in GDS | none | none | | none |
+| Lines / branches covered | >= 90 % | 96.8 / 96.2 % | 6.8 / 6.2 points | 96.8 / 96.1 % |
+| Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 3 / 5 mutants | 29 of 30 / 19 of 20 (run 9) |
+| Cells (synthesized) | <= 100,000 | 44,104 (ECO netlist) | 55,896 | 45,072 |
+| Placed instances (taps aside) | about 50,000 | 51,053 (the 1.0 placement and 312 ECO cells) | | 50,741 |
+
+The ECO's own targets are goals of `signoff/rhea_atu_eco1.toml`, set
+from the estimate of the ECO plan before the run, and the frozen
+figures of sign-off against the 1.0 layout met them as follows.
+
+| ECO target | Goal | Run 11 |
+|---|---|---|
+| Cells added | <= 330 | 312 (39 flops, 216 logic, 15 hold and 42 scan link buffers) |
+| Cells removed, resized, moved | 0 | 0, 0, 0 |
+| Nets rerouted | <= 1,050 | 977 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged, but for the 39 new clock sinks |
+| Worst setup at SS / hold at FF of the new paths | >= 0 | +67.5 / +10.8 ps (sign-off's parasitics) |
 
 The cell limit is a ceiling of twice the plan's estimate of 50,000,
 because synthesis settings alone move the count by about half; it is
 not a target. Die 191.646 x 159.570 um, core 189.486 x 157.410 um,
 starting utilization 52.01 % of the core for cells, taps and macros
-(ceiling 53 %, 58.8 % by sign-off's count after routing). Figures that
-rest on the typical-only SRAM Liberty are estimates: paths through a
-macro, power and IR drop.
+(ceiling 53 %). Figures that rest on the typical-only SRAM Liberty are
+estimates: paths through a macro, power and IR drop.
 
-The project's own checks ran in the release run and passed as follows.
+The project's own checks ran on both layouts in the release run and
+passed as follows.
 
-| Check | Figure | Run |
-|---|---|---|
-| Floorplan and scan check, placed design | 80 items, 0 failed | 8, `make place` |
-| Floorplan self-test, die widened 0.27 um | the check fails on outline/die | 8, `make floorplan-selftest` |
-| Grid track share | M7 29.18 %, M6 11.50 % | 8, `make floorplan` |
-| SLVT share, routed netlist | 19.6 % | 8, `make final` |
-| GDS layers above M7 | none | 8, `make final` |
-| Scan shift, 16 chains, and its self-test | pass (675 to 676 flops on clk, 89 on pclk); a cut and a swapped chain fail | 8, `make scan-shift scan-selftest` |
-| Four-state reset, synthesized and routed netlists | no control output X; a cut register shows X | 8, `make reset-x reset-selftest` |
-| Routed netlist equal to RTL | proved (10 s) | 8, `make equiv-routed` |
-| Global-route overflow | 3,061 tracks on 2,730 edges, none short of tracks | 8, `make congestion` |
-| Worst setup at SS / hold at FF, project extraction | +18.6 / +7.0 ps | 8, `make path-classes` |
-| Hand-off views and manifest | 13 views at commit c71e5bf, view check 0 failures | 8, `make views` |
-| Protocol models | messages 1,409,189 states in 26 s, pipeline 701,613 in 96 s, no error | 8, `make model` |
+| Check | Release 1.1 (ECO layout) | Release 1.0 layout | Make target |
+|---|---|---|---|
+| Floorplan and scan check | 80 items, 0 failed | 80 items, 0 failed | `eco1-checks`, `place` |
+| Floorplan self-test, die widened 0.27 um | | the check fails on outline/die | `floorplan-selftest` |
+| Grid track share | M7 29.18 %, M6 11.50 % | same | `eco1-checks`, `floorplan` |
+| SLVT share, routed netlist | 19.5 % | 19.6 % | `eco1-checks`, `final` |
+| GDS layers above M7 | none | none | `eco1-checks`, `final` |
+| Clock tree | pass, 10,188 clk sinks | pass, 10,149 | `eco1-checks`, `route` |
+| Scan shift, 16 chains | pass, 677 to 678 flops on clk, 89 on pclk | pass, 675 to 676, 89 | `eco1-checks`, `scan-shift` |
+| Scan shift self-test | | a cut and a swapped chain fail | `scan-selftest` |
+| Four-state reset, synthesized and routed netlists | no control output X | no control output X; a cut register shows X | `eco1-checks`, `reset-x reset-selftest` |
+| Routed netlist equal to RTL | proved | proved | `eco1-checks`, `equiv-routed` |
+| Worst setup at SS / hold at FF, project extraction | +18.5 / +7.0 ps | +18.6 / +7.0 ps | `eco1-path-classes`, `path-classes` |
+| Hand-off views and manifest | 13 views, view check 0 failures | 13 views, 0 failures | `eco1-views`, `views` |
+| Global-route overflow | not rerun (incremental) | 3,061 tracks on 2,730 edges | `congestion` |
+| Protocol models | | no error | `model` |
 
-The worst paths by class, the congestion by layer and region and the
-congestion picture (`doc/images/rhea_atu_congestion.png`) are in the
-records of runs 7 and 8.
+The ECO's record, `runs/2026-12-23-eco1-release-1.1.rst`, gives the
+cells and nets that the ECO changed, a picture of its cells on the die
+(`doc/images/rhea_atu_eco1_cells.png`), the frozen figures, its new
+paths, every figure above before and after, and the DRC windows that
+hold its changes.
 
 ## Open
 
@@ -92,18 +119,31 @@ records of runs 7 and 8.
   gives one, and the SRAM Liberty is typical only: paths through a
   macro, power and IR drop are estimates.
 - Sign-off's DRC deck runs on 64 of the die's 320 windows, drawn by the
-  command. Run 8 and ten more draws on its layout (`make drc-draws`)
-  passed on 209 distinct windows; the other 111, mostly over the macro
-  columns, were not checked by the deck.
+  command. On the 1.0 layout, run 8 and ten more draws passed on 209
+  distinct windows. The ECO's cells and rerouted wires lie in DRC_TOUCHED
+  windows, of which the ECO's release run and further draws on its layout
+  checked DRC_CHECKED, all clean; the rest were not checked by the deck
+  (`runs/2026-12-23-eco1-release-1.1.rst`).
+- The ECO's bench never has two bad words in one read, so the order of
+  a tag field before a data word and of the lower way within one read is
+  not tested by simulation. It rests on the equivalence of the ECO's
+  layout with the patched RTL and on the review (`eco/README.rst`).
 - One of the 30 mutants (2) and one of the 20 in control logic (94)
-  survive, within the bars; `tb/README.rst` explains both. Mutant 101
-  is caught since commit 5228e76 by a phase that marks the entry four
-  places from a waiting install; the same fault on another entry
-  (1, 2 or 8 places away) would not be seen.
+  survive in both releases, within the bars; `tb/README.rst` explains
+  both. Mutant 101 is caught by a phase that marks the entry four places
+  from a waiting install; the same fault on another entry (1, 2 or 8
+  places away) would not be seen.
 - The project's extraction, which the hand-off SPEF and Liberty come
   from, reads about 10 ps more pessimistic at SS than the sign-off
-  command's (worst setup +18.6 against +28.4 ps), so the views err on
+  command's (worst setup +18.5 against +27.5 ps), so the views err on
   the safe side.
+- An APB read of UNCORRECTABLE_LOCATION that presetn abandons may have
+  cleared it, so that location is lost to software. The interface
+  specification states this (sections 8.1 and 10); the handshake of 1.0
+  cannot tell an abandoned read from a finished one.
+- The hold margin inside the block is 6.2 ps at FF on a scan link, as in
+  release 1.0; flat timing at the top that reads 4 to 6 ps worse inside
+  a block leaves little of it (`doc/integration.rst`, section 1.2).
 - The locked limits allow 100,000 cells where the plan estimates
   50,000. This is a ceiling, not a misstatement, and is not listed as
   pending.
@@ -117,17 +157,21 @@ The test command, which CI runs through `.ci/run`, is
 It checks the kit derivation, runs `signoff run signoff/rhea_atu.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement with the floorplan and scan checks and the floorplan
-self-test, equivalence of that netlist to the RTL, and `signoff run
---early` on the placed DEF (13 min 41 s on 7 threads at commit 5228e76,
-with an empty HOME, run 9). `make place`, `make route` and `make final` take
-the design further, `make` builds the hand-off views with their
-manifest, and `make signoff` rebuilds everything, runs the project's
-checks and the whole sign-off (40 min on 8 threads from empty, run 7).
-`make release` does the same under the sign-off command's release bars
-and runs the protocol models (`make model`, needs rumur) with it
-(40 min 23 s on 8 threads from empty, run 8). `make congestion`, `make path-classes` and
+self-test, equivalence of that netlist to the RTL, `signoff run --early`
+on the placed DEF, and the ECO's bench on its patched sources
+(`signoff run signoff/rhea_atu_eco1.toml --only lock,design,bench`):
+17 min 11 s on 7 threads at the release commit with an empty HOME (run
+12), while other cores ran DRC draws. `make place`, `make route` and `make final` take release 1.0
+further, and `make` builds the hand-off views of both releases with
+their manifests. `make signoff` rebuilds release 1.0 and then the ECO,
+runs the project's checks on both layouts and the whole sign-off of
+both configurations. `make release` does the same under the sign-off
+command's release bars and runs the protocol models (`make model`,
+needs rumur) with it (59 min 24 s from empty with two jobs of 7 threads, run 11). `make congestion`, `make
+path-classes`, `make eco1-path-classes`, `make eco1-new-paths` and
 `make pin-current` give the routing, timing and supply figures of the
-records. Everything is rebuilt from the committed files into `build/`.
+records, and `make drc-draws` and `make eco1-drc-draws` further DRC
+windows. Everything is rebuilt from the committed files into `build/`.
 
 ## Tools
 
@@ -141,7 +185,8 @@ module, Verilator, Tcl with tcllib, and rumur for `make model`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, protocol models |
-| `rtl/`, `sram/` | RTL and the SRAM behavioral models |
+| `rtl/`, `sram/` | RTL of release 1.0 and the SRAM behavioral models |
+| `eco/` | functional ECO 1: RTL and testbench patches, netlist and layout patch scripts |
 | `model/`, `tb/` | reference model, Murphi models, testbench |
 | `constraints/` | SDC of the func and shift modes |
 | `kit/`, `tests/kit/` | seven-layer kit derivation and its check |
