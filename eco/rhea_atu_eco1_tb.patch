@@ -104,7 +104,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
      check_error_counts(0, 0, 1, "double data flip");
  
      // words planted by migration installs, which no lookup reads
-@@ -1558,9 +1633,261 @@
+@@ -1558,9 +1633,264 @@
      check_error_counts(0, 0, 0, "lookups after the scrubber wrote the flips back");
      test_busy_banks();
      test_code_positions();
@@ -305,6 +305,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
 +    logic [31:0] after;
 +    bit          error;
 +    bit          write;
++    string       name;
 +    int          consistent;
 +    int          later;
 +    int          hits;
@@ -324,6 +325,8 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
 +
 +    for (int pass = 0; pass < 2; pass++) begin
 +      write = pass == 1;
++      name  = "read";
++      if (write) name = "write";
 +      hits  = 0;
 +      for (int step = 0; step < RACE_STEPS; step++) begin
 +        model.location_clear_outcomes(edges, reads, afters);
@@ -338,7 +341,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
 +          end
 +        join
 +        drain();
-+        if (error) model.fail($sformatf("clearing %s of UNCORRECTABLE_LOCATION ended with PSLVERR", write ? "write" : "read"));
++        if (error) model.fail($sformatf("clearing %s of UNCORRECTABLE_LOCATION ended with PSLVERR", name));
 +        if (u_req0.last_accept - u_req0.first_accept != 3) model.fail("the four lookups were not accepted at consecutive edges");
 +        reg_read(REG_LOCATION, after);
 +
@@ -353,20 +356,20 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
 +        end
 +        if (consistent == 0) begin
 +          model.fail($sformatf("clearing %s at step %0d: %s%08h after it, as no edge of the access gives",
-+                               write ? "write" : "read", step, write ? "" : $sformatf("read %08h, ", value), after));
++                               name, step, write ? "" : $sformatf("read %08h, ", value), after));
 +        end else if (later == consistent) begin
 +          hits++;
 +        end
 +      end
-+      $display("location: clearing %s taken at the edge of a later find in %0d of %0d steps", write ? "write" : "read", hits, RACE_STEPS);
-+      if (hits == 0) model.fail($sformatf("no clearing %s was taken at the edge of a later find", write ? "write" : "read"));
++      $display("location: clearing %s taken at the edge of a later find in %0d of %0d steps", name, hits, RACE_STEPS);
++      if (hits == 0) model.fail($sformatf("no clearing %s was taken at the edge of a later find", name));
 +    end
 +  endtask
 +
    // A single flip at each position of the data word (64) and of the coded
    // tag field (25), in each way of both banks. One set takes one position
    // in all four ways, and each install is answered by a lookup of its own
-@@ -1829,6 +2156,7 @@
+@@ -1829,6 +2159,7 @@
      u_cpl.keep_across_reset    = 1'b0;
      streams(1'b1, 30);
      cycles(300);
@@ -374,7 +377,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
  
      // test mode: the reset ports drive the resets directly, without waiting for an edge
      test_mode = 1'b1;
-@@ -1862,6 +2190,50 @@
+@@ -1862,6 +2193,50 @@
      finish_test(1'b0);
    endtask
  
@@ -425,7 +428,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
    function automatic void other_key_fill();
      key_t key;
      key.job   = 6'h3e;
-@@ -1924,9 +2296,108 @@
+@@ -1924,9 +2299,108 @@
      reg_check(REG_JOB0 + 12'd28, job_word(1'b1, 9, 13), "JOB7 after APB resets");
      reg_check(REG_CONTROL, 32'h1, "CONTROL after APB resets");
      reg_check(REG_ID, ID_VALUE, "ID after APB resets");
@@ -534,7 +537,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
    // ---------------------------------------------------------------- registers
    task automatic test_registers();
      logic [31:0] value;
-@@ -1952,6 +2423,7 @@
+@@ -1952,6 +2426,7 @@
      reg_check(REG_INJECT_MASK_LO, 32'h0, "INJECT_MASK_LO reset value");
      reg_check(REG_INJECT_MASK_HI, 32'h0, "INJECT_MASK_HI reset value");
      check_error_counts(0, 0, 0, "reset");
@@ -542,7 +545,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
      reg_check(REG_COUNT_FILL_DROPPED, 32'h0, "COUNT_FILL_DROPPED reset value");
      reg_check(REG_COUNT_COMPL_DROPPED, 32'h0, "COUNT_COMPLETION_DROPPED reset value");
  
-@@ -1998,6 +2470,9 @@
+@@ -1998,6 +2473,9 @@
      reg_write(REG_COUNT_TAG_CORRECTED, 32'hffff_ffff);
      reg_write(REG_COUNT_FILL_DROPPED, 32'h1);
      reg_write(REG_COUNT_COMPL_DROPPED, 32'h0);
@@ -552,7 +555,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
  
      // write-only registers take writes
      reg_write(REG_COMMAND, 32'h0);
-@@ -2007,7 +2482,7 @@
+@@ -2007,7 +2485,7 @@
      reg_write_refused(REG_MIGRATE_CONTROL, 32'h2);
  
      // addresses not listed
@@ -561,7 +564,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
      foreach (unlisted[index]) begin
        u_apb.read(unlisted[index], value, error);
        if (!error) model.fail($sformatf("read of unlisted address %03h did not end with PSLVERR", unlisted[index]));
-@@ -2143,6 +2618,9 @@
+@@ -2143,6 +2621,9 @@
      test_mode = 1'b0;
      scan_in   = '0;
  
@@ -571,7 +574,7 @@ diff -ru a/tb/rhea_atu_tb.sv b/tb/rhea_atu_tb.sv
      // The components set their defaults at time 0, so they are set up after it
      #0.001;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2159,7 +2637,7 @@
+@@ -2159,7 +2640,7 @@
  
      case (test_name)
        "epoch_limit": u_watch.limit_cycles = 160000;
