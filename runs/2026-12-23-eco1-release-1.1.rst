@@ -170,17 +170,40 @@ The sign-off deck checks a draw of 64 of the die's 320 windows. The
 windows that hold a cell of the ECO or a wire of a net whose routing
 differs from 1.0 are listed by ``make eco1-drc-draws`` in
 build/signoff/eco1_drc_windows.txt, with the runs on the ECO's layout
-that checked each. DRC_WINDOWS_TEXT
+that checked each, copied into ``2026-12-23-eco1-drc-windows.txt``
+beside this record. The runs are the ECO's release run and draws 1 to
+10 (``--seed``), of which 1 to 5 ran on the last layout of run 10, equal
+to that of run 11 in DEF and in GDS content, and 6 to 10 on the build
+of run 11. Every draw passed.
+
+=====================================  ========  =======  ===========
+Windows that hold                      Windows   Checked  Not checked
+=====================================  ========  =======  ===========
+A cell of the ECO                      44        42       2
+A cell or a rerouted wire of the ECO   216       144      72
+=====================================  ========  =======  ===========
+
+The two windows with ECO cells that no draw reached are (16,1), at x
+153.3 to 162.9 um and y 10.0 to 19.9 um, with 4 cells, and (6,5), at x
+57.5 to 67.1 um and y 49.9 to 59.8 um, with 1 cell. They and the 72
+windows with rerouted wires alone were not checked by the deck.
 
 3.5 Not run or not checked
 --------------------------
 
 * The ECO's bench never holds two bad words in one read, so the order
-  within one read is not simulated; it rests on the equivalence checks.
+  within one read is not simulated, and an RTL copy that keeps a data
+  word over a tag field of the same read passes the bench. The order
+  rests on the equivalence checks.
+* A lookup in one bank against a scrub read in the other at one edge is
+  not placed by the bench, and no run makes COUNT_UNCORRECTABLE
+  saturate.
 * The global routes of the ECO are incremental and were not analysed
   for overflow; the routing check of sign-off passed.
-* The windows of section 3.4 that no draw reached were not checked by
-  the deck.
+* The 2 windows with ECO cells and the 72 with rerouted wires alone of
+  section 3.4 were not checked by the deck.
+* Slow and fast corners share one set of RC rules, and the SRAM Liberty
+  is typical only, as for release 1.0.
 
 4 Run 12: CI
 ============

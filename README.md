@@ -120,10 +120,12 @@ hold its changes.
   macro, power and IR drop are estimates.
 - Sign-off's DRC deck runs on 64 of the die's 320 windows, drawn by the
   command. On the 1.0 layout, run 8 and ten more draws passed on 209
-  distinct windows. The ECO's cells and rerouted wires lie in DRC_TOUCHED
-  windows, of which the ECO's release run and further draws on its layout
-  checked DRC_CHECKED, all clean; the rest were not checked by the deck
-  (`runs/2026-12-23-eco1-release-1.1.rst`).
+  distinct windows. The ECO's cells lie in 44 windows and its rerouted
+  wires reach 216; the ECO's release run and ten further draws on its
+  layout checked 42 of the 44 and 144 of the 216, all clean. Windows
+  (16,1) and (6,5), with 4 and 1 of the ECO's cells, and 72 windows with
+  rerouted wires were not checked by the deck
+  (`runs/2026-12-23-eco1-drc-windows.txt`).
 - The ECO's bench never has two bad words in one read, so the order of
   a tag field before a data word and of the lower way within one read is
   not tested by simulation. It rests on the equivalence of the ECO's
