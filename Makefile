@@ -29,7 +29,8 @@ DESIGN_JSON     := design.json
 FUNC_SDC        := constraints/rhea_atu_func.sdc
 RTL_FILES       := $(wildcard rtl/*.sv)
 BENCH_FILES     := $(wildcard tb/*.sv model/*.sv sram/*.sv) $(wildcard tb/pending signoff/pending)
-SDC_FILES       := $(wildcard constraints/*.sdc)
+# The block's constraints; the grade's have their own list (grade/grade.mk).
+SDC_FILES       := constraints/rhea_atu_common.sdc constraints/rhea_atu_func.sdc constraints/rhea_atu_shift.sdc
 SDC_HELPER      := /opt/signoff/sdc.tcl
 SETTINGS        := flow/settings.tcl
 SIGNOFF_CONFIG  := signoff/rhea_atu.toml
@@ -676,6 +677,11 @@ clean-sim:
 # Functional ECO 1
 # ------------------------------------------------------------------
 include eco/eco1.mk
+
+# ------------------------------------------------------------------
+# The 1.12 GHz grade
+# ------------------------------------------------------------------
+include grade/grade.mk
 
 # ------------------------------------------------------------------
 # Clean

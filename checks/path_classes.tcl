@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 # Run in the router's shell from the checkout root with CORNER (SS or
 # FF), the routed database in DB, that corner's SPEF in SPEF and the
-# report folder in REPORT.
+# report folder in REPORT. With SPEF set to "placement", DB is a placed
+# database, read with the placement's parasitic estimate and ideal
+# clocks.
 
 source flow/settings.tcl
 set start [clock seconds]
@@ -20,7 +22,10 @@ set analyses {SS max FF min}
 # A failed run leaves no report of an earlier one behind
 file delete -force $report
 
-foreach {label file} [list database $class_db SPEF $class_spef] {
+set on_placement [expr {$class_spef eq "placement"}]
+set files [list database $class_db]
+if {!$on_placement} { lappend files SPEF $class_spef }
+foreach {label file} $files {
     if {![file exists $file]} {
         puts "path classes: FAIL, no $label $file"
         exit 1
@@ -110,10 +115,15 @@ set classes [list \
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_db $class_db
 source $rc_script
-read_spef $class_spef
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+if {$on_placement} {
+    read_constraints $func_sdc
+    estimate_parasitics -placement
+} else {
+    read_spef $class_spef
+    set ::clock_tree_built 1
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+}
 
 set failures {}
 
@@ -123,9 +133,15 @@ set failures {}
 # A driver without parasitics is accepted only where its net has no
 # load, such as an unused adder carry or macro read bit. Input ports
 # count as drivers.
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {$on_placement} {
+    set text ""
+} else {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+}
 set counts [regexp -all -inline -line {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $text]
-if {[llength $counts] != 6} {
+if {$on_placement} {
+    # The estimate covers every net, so there is no annotation to read.
+} elseif {[llength $counts] != 6} {
     lappend failures "cannot read the parasitic annotation report"
 } else {
     set partial [lindex $counts 4]
@@ -283,8 +299,13 @@ if {$worst_end eq ""} {
 # ------------------------------------------------------------------
 file mkdir $class_dir
 set handle [open $report w]
-puts $handle "Worst $check slack of each path class at $corner in the func mode, from the routed database"
-puts $handle "and the extracted parasitics below. Slack is in ps. Endpoints counts the endpoints of the class."
+if {$on_placement} {
+    puts $handle "Worst $check slack of each path class at $corner in the func mode, from the placed database"
+    puts $handle "below, its parasitic estimate and ideal clocks. Slack is in ps. Endpoints counts the endpoints of the class."
+} else {
+    puts $handle "Worst $check slack of each path class at $corner in the func mode, from the routed database"
+    puts $handle "and the extracted parasitics below. Slack is in ps. Endpoints counts the endpoints of the class."
+}
 puts $handle ""
 puts $handle "database  $class_db"
 puts $handle "spef      $class_spef"

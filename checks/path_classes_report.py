@@ -100,8 +100,11 @@ def main(arguments):
 
     # Merged table
     width = max(len(name) for name in setup["rows"])
+    placed = setup["sources"]["spef"] == "placement" and hold["sources"]["spef"] == "placement"
     text = [
         "Worst setup slack at SS and worst hold slack at FF of each path class in the func mode,",
+        "from the placed database, its parasitic estimate and ideal clocks. Slack is in ps."
+        if placed else
         "from the routed database and the extracted parasitics of each corner. Slack is in ps.",
         "",
     ]

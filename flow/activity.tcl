@@ -79,14 +79,25 @@ lappend models $cell_dir/physical_cells.v
 # File list
 # ------------------------------------------------------------------
 # The netlist stands in for the RTL, and the bench still needs the
-# package rhea_atu_pkg from it.
-set handle [open design.json]
+# package rhea_atu_pkg from it, the first RTL file of the design JSON
+# (DESIGN_JSON, design.json unless set).
+if {[info exists env(DESIGN_JSON)] && $env(DESIGN_JSON) ne ""} {
+    set design_json $env(DESIGN_JSON)
+} else {
+    set design_json design.json
+}
+set handle [open $design_json]
 set design [json::json2dict [read $handle]]
 close $handle
 set bench_files [dict get $design bench files]
+set package [lindex [dict get $design files] 0]
+if {[file tail $package] ne "rhea_atu_pkg.sv"} {
+    puts stderr "activity: the first RTL file of $design_json is $package, not the package"
+    exit 1
+}
 
 set handle [open $output/workload.f w]
-foreach file [concat $models rtl/rhea_atu_pkg.sv $bench_files $netlist] {
+foreach file [concat $models $package $bench_files $netlist] {
     puts $handle [file normalize $file]
 }
 close $handle

@@ -94,6 +94,8 @@ if {$coverage < 95.0} {
 # The specification adds its own estimate to each macro on top of the
 # Liberty power, which the typical-only view gives at its clock pin.
 set added_mw {fakeram_256x64 2.5 fakeram_256x128 4.0}
+# A grade of the block gives its own estimates (flow/settings.tcl, Grade).
+if {[info exists ::grade_macro_added_mw]} { set added_mw $::grade_macro_added_mw }
 
 # The tree is not built yet. A trial tree on this placement, with the
 # clock stage's buffers, drew 3.55 mW more at the workload's activity
@@ -102,6 +104,7 @@ set added_mw {fakeram_256x64 2.5 fakeram_256x128 4.0}
 # clock buffers and the repair that follows the tree. The buffers sit
 # among the sinks they drive, so the charge lands where they will be.
 set tree_uw_per_sink 0.40
+if {[info exists ::grade_tree_uw_per_sink]} { set tree_uw_per_sink $::grade_tree_uw_per_sink }
 
 # Before the tree each clock gate drives all of its flops, so the power
 # of its whole gated net sits in one cell. Two such gates side by side

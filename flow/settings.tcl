@@ -140,3 +140,9 @@ proc load_stage {corner odb} {
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# ------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------
+# A speed grade of the block sets its own values after these.
+if {[setting GRADE_SETTINGS ""] ne ""} { source [setting GRADE_SETTINGS ""] }

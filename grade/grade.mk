@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------
+# grade.mk  The 1.12 GHz grade of the block (level rhea_atu_1120)
+# ------------------------------------------------------------------
+# The grade is built by the block's own rules, run again in a make of
+# their own with the grade's folder, sources, constraints, settings and
+# sign-off configuration in place of the block's. The RTL of release
+# 1.1 (the 1.0 RTL with the ECO 1 patch) and the grade's own patch are
+# applied to a copy under the grade's folder, so the block's sources
+# and everything the 1.0 and ECO 1 builds read stay as they are.
+
+.PHONY: grade grade-src grade-synth grade-place grade-path-classes-place grade-route grade-final grade-checks \
+        grade-views grade-bench grade-early grade-function grade-signoff grade-release grade-drc-draws
+
+GRADE_NAME      := rhea_atu_1120
+GRADE_DIR       := $(BUILD_DIR)/g1120
+GRADE_SRC       := $(GRADE_DIR)/src
+GRADE_JSON      := grade/rhea_atu_1120.json
+GRADE_CONFIG    := signoff/rhea_atu_1120.toml
+GRADE_SETTINGS  := grade/settings_1120.tcl
+GRADE_RTL_PATCH := $(wildcard grade/rhea_atu_1120_rtl.patch)
+GRADE_PATCHES   := eco/rhea_atu_eco1_rtl.patch eco/rhea_atu_eco1_tb.patch $(GRADE_RTL_PATCH)
+GRADE_SDC_FILES := constraints/rhea_atu_common.sdc constraints/rhea_atu_1120_func.sdc \
+                   constraints/rhea_atu_1120_shift.sdc constraints/rhea_atu_shift.sdc
+GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(RTL_FILES)))
+GRADE_TB_FILES  := $(addprefix $(GRADE_SRC)/tb/,$(notdir $(wildcard tb/*.sv)))
+
+# The block's rules, with the grade's names. The bench and the activity
+# run take the grade's period (design review G4).
+GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
+    BUILD_DIR=$(GRADE_DIR) \
+    DESIGN_JSON=$(GRADE_JSON) \
+    FUNC_SDC=constraints/rhea_atu_1120_func.sdc \
+    SHIFT_SDC=constraints/rhea_atu_1120_shift.sdc \
+    SDC_FILES="$(GRADE_SDC_FILES)" \
+    RTL_FILES="$(GRADE_RTL_FILES)" \
+    BENCH_FILES="$(GRADE_TB_FILES) $(wildcard model/*.sv sram/*.sv tb/pending signoff/pending)" \
+    SETTINGS="$(SETTINGS) $(GRADE_SETTINGS)" \
+    GRADE_SETTINGS=$(GRADE_SETTINGS) \
+    SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+    ACTIVITY_PLUSARGS="+test=workload +period_ns=0.892" \
+    MODEL_BUILD=$(GRADE_DIR)/model
+
+ifeq ($(GRADE),1120)
+# ------------------------------------------------------------------
+# Inside the grade's make
+# ------------------------------------------------------------------
+# The flow's settings source the grade's settings after their own, and
+# the activity run reads the grade's design JSON.
+export GRADE_SETTINGS DESIGN_JSON
+
+.PHONY: path-classes-place bench
+
+# Worst paths by class on the placed database, with the placement's
+# parasitic estimate and ideal clocks: setup at SS, hold at FF.
+path-classes-place: $(REPORT_DIR)/place_classes/path_classes.txt
+
+$(CLASS_CORNERS:%=$(STAMP_DIR)/place_classes_%): $(STAMP_DIR)/place_classes_%: $(FLOW_DIR)/4_detail_place.odb \
+        checks/path_classes.tcl $(LAYOUT_INPUTS) FORCE
+	$(call refresh_stamp,$(LAYOUT_VERSION))
+
+$(CLASS_CORNERS:%=$(REPORT_DIR)/place_classes/path_classes_%.txt): $(REPORT_DIR)/place_classes/path_classes_%.txt: \
+        $(STAMP_DIR)/place_classes_%
+	$(call layout_step,checks/path_classes.tcl,place_classes_$*,CORNER=$* DB=$(FLOW_DIR)/4_detail_place.odb \
+	    SPEF=placement REPORT=$(REPORT_DIR)/place_classes)
+	@tail -1 $@
+
+$(REPORT_DIR)/place_classes/path_classes.txt: $(CLASS_CORNERS:%=$(REPORT_DIR)/place_classes/path_classes_%.txt) \
+        checks/path_classes_report.py
+	python3 checks/path_classes_report.py $(REPORT_DIR)/place_classes/path_classes_SS.txt \
+	    $(REPORT_DIR)/place_classes/path_classes_FF.txt $@ > $(LOG_DIR)/place_classes.log \
+	    || { cat $(LOG_DIR)/place_classes.log; exit 1; }
+	@tail -1 $@
+
+# Lock, design and bench of the grade, for CI
+bench: $(SIGNOFF_DIR)/bench.verdict
+
+$(STAMP_DIR)/bench: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_FILES) FORCE
+	$(call refresh_stamp,$(SIGNOFF_VERSION))
+
+$(SIGNOFF_DIR)/bench.verdict: $(STAMP_DIR)/bench
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench \
+	    --out $(SIGNOFF_DIR)/bench 2>&1 | tee $(SIGNOFF_DIR)/bench.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/bench/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
+	@cat $@
+else
+# ------------------------------------------------------------------
+# In the block's make
+# ------------------------------------------------------------------
+grade: grade-final grade-checks grade-views
+
+# ---------------------------------------------------------------- sources
+# The 1.0 RTL and testbench are copied and patched under build/: the
+# ECO 1 patches give release 1.1, and the grade's patch follows. The
+# testbench gets only the ECO's patch, so it is the locked 1.1 bench.
+grade-src: $(GRADE_SRC)/applied.txt
+
+$(STAMP_DIR)/grade_src: $(RTL_FILES) $(wildcard tb/*.sv) $(GRADE_PATCHES) FORCE
+	$(refresh_stamp)
+
+$(GRADE_SRC)/applied.txt: $(STAMP_DIR)/grade_src
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > applied.txt
+
+# ---------------------------------------------------------------- flow
+grade-synth: grade-src
+	+$(GRADE_MAKE) synth
+
+# Placement with the worst paths by class on the placement's estimate
+grade-place: grade-src
+	+$(GRADE_MAKE) place path-classes-place
+
+grade-route: grade-src
+	+$(GRADE_MAKE) route congestion
+
+grade-final: grade-src
+	+$(GRADE_MAKE) final
+
+# The project's own checks on the grade's layout
+grade-checks: grade-src
+	+$(GRADE_MAKE) floorplan-selftest path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed
+
+grade-views: grade-src
+	+$(GRADE_MAKE) views
+
+# ---------------------------------------------------------------- sign-off
+# The frozen table of the grade starts from the 1.1 layout.
+grade-bench: grade-src
+	+$(GRADE_MAKE) bench
+
+grade-function: grade-src
+	+$(GRADE_MAKE) function
+
+grade-early: grade-src
+	+$(GRADE_MAKE) early
+
+grade-signoff: grade-src | eco1-final
+	+$(GRADE_MAKE) $(GRADE_DIR)/signoff/whole.verdict
+
+grade-release: grade-src | eco1-final
+	+$(GRADE_MAKE) $(GRADE_DIR)/signoff/release.verdict
+
+grade-drc-draws: grade-src
+	+$(GRADE_MAKE) drc-draws
+endif
