@@ -36,7 +36,7 @@ The ports below carry the clocks, resets and test controls.
 =============  =====  ======  ==================================================
 Port           Dir    Width   Description
 =============  =====  ======  ==================================================
-clk            in     1       Main clock, 1.0625 GHz (941 ps)
+clk            in     1       Main clock, 1.0625 GHz (941 ps), 1.12 GHz (892 ps) in the grade of section 12
 rst_n          in     1       Main reset, active low, asynchronous assertion
 pclk           in     1       APB clock, 100 MHz, asynchronous to clk
 presetn        in     1       APB reset, active low, asynchronous assertion
@@ -566,3 +566,27 @@ rst_n in mid-traffic                       As section 10. The first request afte
 presetn in mid-traffic                     As section 10. The first APB access after presetn rises is
                                            answered normally.
 =========================================  ================================================================
+
+12 Speed grades
+===============
+
+The block comes in two grades with the same ports, pins and cycle
+behaviour: ``rhea_atu`` at 1.0625 GHz and ``rhea_atu_1120`` at 1.12 GHz.
+Every rule and cycle count of sections 3 to 11 holds in both. The
+grades differ only in the clock and in the port budgets below, each the
+external delay allowed on either side of the boundary, counted from the
+mean clock arrival at the block's registers. The minimum delay is 0 ps
+on every port in both grades.
+
+==============================  ==========  ==========
+Item                            rhea_atu    rhea_atu_1120
+==============================  ==========  ==========
+clk period                      941 ps      892 ps
+req0, req1                      380 ps      361 ps
+rsp0, rsp1                      425 ps      404 ps
+fill_req, fill_rsp              470 ps      446 ps
+cpl0, cpl1                      330 ps      314 ps
+scan_in, scan_out, in func      330 ps      330 ps
+APB, on pclk                    4 ns        4 ns
+Every port in shift mode        4 ns        4 ns
+==============================  ==========  ==========

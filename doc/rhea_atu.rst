@@ -723,3 +723,134 @@ Liberty are estimates (section 4.3).
 The RTL is frozen at commit 38c89fd. A later RTL change needs a reason
 from a sign-off report, a review or a failing test, and is recorded in
 the run records.
+
+12 The 1.12 GHz grade
+=====================
+
+12.1 Clock and budgets
+----------------------
+
+The grade ``rhea_atu_1120`` is a second hardened level of the same
+design for a router whose four 112 Gb/s lanes share the 400-bit
+datapath, so clk runs at 1.12 GHz (892 ps). It has the function of
+release 1.1 and exactly its cycle behaviour at every port, so the
+interface specification is unchanged apart from the clock and the port
+budgets (its section 12). It drops into the place of the block on the
+chip: the same outline of 191.646 x 159.570 um, the same pins in the
+same order and positions, the same supply pins and the same grid plan.
+Its sign-off configuration is ``signoff/rhea_atu_1120.toml`` with the
+grade's own limits.
+
+The grade differs from the block in the following items only.
+
+=========================================  ======================  ======================
+Item                                       Block (941 ps)          Grade (892 ps)
+=========================================  ======================  ======================
+clk period, func                           941 ps                  892 ps
+Requests, responses, fill, completions     380, 425, 470, 330 ps   361, 404, 446, 314 ps
+Test ports in func                         330 ps                  330 ps
+Handshake and rst_n assertion bounds       941 ps                  892 ps
+pclk, APB budget, shift mode               10 ns, 4 ns, 10 ns      the same
+Specified macro power, 256x64 and 256x128  2.5, 4.0 mW             2.64, 4.22 mW
+Conflict-free hit latency (limit)          10 cycles               9 cycles
+Uncertainty, OCV, insertion, skew          28 / 8 ps, 5 %, 350 ps, 80 ps, the same
+IR drop, track shares, top layer           3 %, 30 / 12 %, M7      the same
+=========================================  ======================  ======================
+
+Each functional budget of clk keeps its share of the cycle, 892 / 941 =
+0.9487 of the block's figure, rounded up to the picosecond, because the
+neighbours close at the same clock. The test ports keep 330 ps, because
+chain 15 shifts on pclk, whose period does not change. The uncertainty
+stays in picoseconds, since jitter and margin do not scale with the
+period. The macro power estimates scale with the clock (x 1.054, rounded
+up). The latency limit is the 9 cycles of the block's pipeline, so that
+a stage added to the hit pipeline fails sign-off. The testbench of
+release 1.1 runs at 941 ps unless told otherwise. The grade's design
+description gives clk as 0.892 ns, which the sign-off bench passes to
+the testbench as ``+period_ns=0.892``, and the grade's own activity run
+for the IR estimate passes the same, so the power analyses take the
+workload at the grade's clock.
+
+12.2 Margins
+------------
+
+With the same rules as section 10, the block keeps for its own paths
+the following times at 892 ps.
+
+==================  =====  =============  ===========  ===========
+Interface           Edge   External (ps)  Inside (ps)  Block (ps)
+==================  =====  =============  ===========  ===========
+req0, req1          West   361            503          533
+rsp0, rsp1          East   404            460          488
+fill_req, fill_rsp  North  446            418          443
+cpl0, cpl1          South  314            550          583
+Test, func mode     South  330            534          583
+==================  =====  =============  ===========  ===========
+
+Each port path loses 25 to 33 ps against the block, and every internal
+path loses the full 49 ps. The two macro paths are budgeted as follows.
+
+=============================================  =================================
+Path                                           Budget (ps)
+=============================================  =================================
+Stage 4 to the macro input pins                892 - 28 - 50 setup - 30 early
+                                               clock = 784 for logic and wire
+Stage 5 macro read to the capture flops        892 - 28 - 240 read - 30 early
+                                               clock = 594 for wire and setup
+=============================================  =================================
+
+Logic added behind the macro read must leave at least 150 ps of the
+stage 5 slack at SS, because the macro paths rest on the typical-only
+Liberty with its 10 % derate. The hold margin at FF on the block's own
+paths is planned at 10 ps or more, above the 6.2 ps of release 1.0,
+because flat chip timing can take 4 to 6 ps of it. Useful skew is
+allowed only inside the insertion and skew limits and never makes a
+macro clock pin late against the registers that drive it (section 7.3),
+because the macro inputs have about 13 ps of hold at FF. The static IR
+estimate at placement rises by about 5 % with the power, to about
+2.5 %, the gate of section 8.4. Above the gate, cell density at the
+block centre is lowered first, and the grid changes only within the
+track shares with the supply pins kept.
+
+12.3 Worst paths by class
+-------------------------
+
+The plan moved each class of run 8 (routed, project extraction, setup
+at SS) by its loss. The grade's first placement (run 13) replaced that
+estimate with the placed figures, on the placement's parasitic estimate
+with ideal clocks. Both are given below, in ps.
+
+================================================  =========  ====  ========  =======
+Class                                             Run 8      Loss  Estimate  Run 13
+================================================  =========  ====  ========  =======
+Stage 8 window add into the request-table entries +18.6      49    -30       +47.3
+Stage 8 window add into the response register     +25.4      49    -24       +49.3
+Response ready into the response state            +22.1      28    -6        +25.7
+Fill ports into the miss queue                    +21.6      25    -3        +26.7
+Stage 4 into the macro address pins               +58.2      49    +9        +57.0
+Stage 6 tag correction and compare                +88.8      49    +40       +69.8
+Stage 7 way select                                +132.8     49    +84       +126.0
+Stage 5 macro read capture                        +617.7     49    +569      +594.4
+Request inputs into stage 0                       \-         30    \-        +282.6
+Response register to the response outputs         \-         28    \-        +72.4
+Whole design                                      +28.4      49    -21       +25.7
+================================================  =========  ====  ========  =======
+
+Synthesis at 892 ps sized the stage 8 logic for the shorter period, and
+the placement's repair took SLVT to 16.7 % of cells (19.6 % in release
+1.0 after routing). No class misses setup at placement. The placed
+figures use ideal clocks and estimated wires, and release 1.0 gained
+20 ps between its placement (run 2, +8.5 ps) and sign-off (run 5,
++28.4 ps),
+so the placement figure is a guide and not a bound.
+
+12.4 Fixes
+----------
+
+The fixes were to be taken in this order, as the paths show the cause:
+placement and buffering of the port paths beside their pins, cell
+choice with SLVT under 25 % of cells, rebalancing of the hit pipeline
+without an added stage, and useful skew inside the limits. No class
+missed at the first placement, so the grade was taken to the clock tree
+and routing with the block's flow and settings, and each later miss is
+given below with the fix chosen for it.

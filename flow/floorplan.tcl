@@ -248,6 +248,9 @@ proc band_straps {layer width pitch x0 x1 args} {
 
 set m5_width {column 0.696 channel 0.600 side 0.600}
 set m5_pitch {column 1.536 channel 2.304 side 1.920}
+# A grade of the block may set its own (flow/settings.tcl, Grade).
+if {[info exists ::grade_m5_width]} { set m5_width $::grade_m5_width }
+if {[info exists ::grade_m5_pitch]} { set m5_pitch $::grade_m5_pitch }
 foreach band $bands {
     lassign $band x0 x1 kind
     band_straps M5 [dict get $m5_width $kind] [dict get $m5_pitch $kind] $x0 $x1
