@@ -349,8 +349,8 @@ estimate_parasitics -placement
 puts [format "before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
 detailed_placement
 check_placement -report_file_name $report_dir/cts_check.txt
 

@@ -61,8 +61,8 @@ report_scenes "global route, first" $report_dir/global_route_first_timing.txt
 # only the nets of changed cells are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin $setup_margin_route
+repair_timing -hold -hold_margin $hold_margin_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 check_placement -report_file_name $report_dir/route_placement_check.txt

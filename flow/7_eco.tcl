@@ -70,7 +70,7 @@ read_spef $flow_dir/6_route.spef
 report_scenes "routed" $report_dir/eco_before_timing.txt
 set slew_misses [electrical_violations $report_dir/eco_before_electrical.txt]
 set setup_miss  [expr {[worst_slack -max] < 0.0}]
-set hold_miss   [expr {[worst_slack -min] < 0.0}]
+set hold_miss   [expr {[worst_slack -min] < $hold_floor_eco}]
 puts "eco: setup miss $setup_miss, hold miss $hold_miss, electrical violations $slew_misses"
 
 if {!$setup_miss && !$hold_miss && !$slew_misses} {
@@ -123,8 +123,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$slew_misses} { repair_design }
-if {$setup_miss}  { repair_timing -setup -setup_margin 5 }
-if {$hold_miss}   { repair_timing -hold -hold_margin 5 }
+if {$setup_miss}  { repair_timing -setup -setup_margin $setup_margin_eco }
+if {$hold_miss}   { repair_timing -hold -hold_margin $hold_margin_eco }
 
 # Resized cells may need room, so they are freed along with the new ones.
 foreach inst [$block getInsts] {

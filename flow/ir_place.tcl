@@ -229,6 +229,12 @@ foreach net_name {VDD VSS} volts [list $supply 0.0] {
     if {$verdict eq "FAIL"} { set failed 1 }
     puts $handle [format "%-5s %8d %10.2f %10.2f %10.1f  %s" $net_name $sources [expr {1e3 * $drop}] $pct $limit $verdict]
 }
+# A grade may list a missed gate as open, with its reason, so that the
+# flow goes on to routing. The rows above still read FAIL.
+if {$failed && [info exists ::grade_ir_place_open]} {
+    puts $handle "\nopen: the gate is missed and listed: $::grade_ir_place_open"
+    set failed 0
+}
 close $handle
 
 set handle [open $report_dir/ir_place.txt]

@@ -95,6 +95,19 @@ set scan_chains    16
 set threads        [setting THREADS 8]
 
 # ------------------------------------------------------------------
+# Repair margins (ps)
+# ------------------------------------------------------------------
+# The ECO stage on the routed design repairs hold only where the worst
+# hold slack lies below its floor.
+set setup_margin_cts   10
+set hold_margin_cts    10
+set setup_margin_route 5
+set hold_margin_route  8
+set setup_margin_eco   5
+set hold_margin_eco    5
+set hold_floor_eco     0.0
+
+# ------------------------------------------------------------------
 # Files between stages
 # ------------------------------------------------------------------
 set synth_netlist [setting NETLIST  build/synth/$design_top.v]

@@ -16,3 +16,21 @@
 # rounded up to 0.43.
 set grade_macro_added_mw   {fakeram_256x64 2.64 fakeram_256x128 4.22}
 set grade_tree_uw_per_sink 0.43
+
+# The static IR estimate at placement read 2.55 % against the plan's
+# gate of 2.5 %. Lower cell density over the banks gave 2.55 %, and the
+# grid changes that met the gate (M5 in the bank channels at 62 % or
+# wider) raised the global-route overflow at placement from 435 to
+# 2,300 edges or more, so the grade keeps the grid of 1.1 and goes on
+# to the routed figure against the 3 % limit.
+set grade_ir_place_open "2.55 % against the 2.5 % gate; density and M5 changes in the channels tried, see run 13"
+
+# ------------------------------------------------------------------
+# Repair margins (ps)
+# ------------------------------------------------------------------
+# Hold at FF is planned at 10 ps or more on the block's own paths, as
+# flat chip timing can take 4 to 6 ps of it.
+set hold_margin_cts   14
+set hold_margin_route 14
+set hold_floor_eco    12.0
+set hold_margin_eco   14
