@@ -49,7 +49,7 @@ SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
 
 export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
 
-all: views eco1
+all: views eco1 grade
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -401,7 +401,7 @@ $(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
 
 # The whole run needs the finished layout, and the project's own checks
 # of the layout and netlist run with it.
-signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict
+signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict grade-signoff
 
 $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
@@ -418,7 +418,7 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fina
 # The release run holds the same layout to the release bars, where
 # nothing may stand open, and the protocol models and every project
 # check run with it.
-release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict
+release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release
 
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
                                                 path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model

@@ -177,17 +177,42 @@ set half_h [expr {$die_h / 2.0}]
 set north_from [expr {$half_h + 0.5}]
 set south_to   [expr {$half_h - 0.5}]
 
-place_pin -pin_name clk   -layer M5 -location {4.0 0.0} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location {6.0 0.0} -force_to_die_boundary
+# A grade of the block that drops into its place gets every signal pin
+# from a table of the released layout (flow/settings.tcl, Grade).
+if {[info exists ::grade_pin_table]} {
+    set tech  [ord::get_db_tech]
+    set table [open $::grade_pin_table]
+    set count 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pin table names $name, which the netlist does not have" }
+        if {[llength [$bterm getBPins]]} { error "pin table gives $name twice" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+        incr count
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "pin table lacks [$bterm getName]" }
+    }
+    puts "pins: $count signal pins from $::grade_pin_table"
+} else {
+    place_pin -pin_name clk   -layer M5 -location {4.0 0.0} -force_to_die_boundary
+    place_pin -pin_name rst_n -layer M5 -location {6.0 0.0} -force_to_die_boundary
 
-set_io_pin_constraint -region "left:$north_from-$die_h"  -pin_names [get_ports req0_*]
-set_io_pin_constraint -region "left:0-$south_to"         -pin_names [get_ports req1_*]
-set_io_pin_constraint -region "right:$north_from-$die_h" -pin_names [get_ports rsp0_*]
-set_io_pin_constraint -region "right:0-$south_to"        -pin_names [get_ports rsp1_*]
-set_io_pin_constraint -region "top:*"                -pin_names [get_ports fill_*]
-set_io_pin_constraint -region "bottom:12-$die_w" \
-    -pin_names [get_ports {cpl* pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+    set_io_pin_constraint -region "left:$north_from-$die_h"  -pin_names [get_ports req0_*]
+    set_io_pin_constraint -region "left:0-$south_to"         -pin_names [get_ports req1_*]
+    set_io_pin_constraint -region "right:$north_from-$die_h" -pin_names [get_ports rsp0_*]
+    set_io_pin_constraint -region "right:0-$south_to"        -pin_names [get_ports rsp1_*]
+    set_io_pin_constraint -region "top:*"                -pin_names [get_ports fill_*]
+    set_io_pin_constraint -region "bottom:12-$die_w" \
+        -pin_names [get_ports {cpl* pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* test_mode}]
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}
 
 # ------------------------------------------------------------------
 # Power grid

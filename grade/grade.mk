@@ -8,8 +8,8 @@
 # applied to a copy under the grade's folder, so the block's sources
 # and everything the 1.0 and ECO 1 builds read stay as they are.
 
-.PHONY: grade grade-src grade-synth grade-place grade-path-classes-place grade-route grade-final grade-checks \
-        grade-views grade-bench grade-early grade-function grade-signoff grade-release grade-drc-draws
+.PHONY: grade grade-src grade-synth grade-place grade-route grade-final grade-checks grade-views grade-layout \
+        grade-bench grade-design grade-early grade-function grade-signoff grade-release grade-drc-draws
 
 GRADE_NAME      := rhea_atu_1120
 GRADE_DIR       := $(BUILD_DIR)/g1120
@@ -17,6 +17,7 @@ GRADE_SRC       := $(GRADE_DIR)/src
 GRADE_JSON      := grade/rhea_atu_1120.json
 GRADE_CONFIG    := signoff/rhea_atu_1120.toml
 GRADE_SETTINGS  := grade/settings_1120.tcl
+GRADE_PIN_TABLE := grade/rhea_atu_1120_pins.txt
 GRADE_RTL_PATCH := $(wildcard grade/rhea_atu_1120_rtl.patch)
 GRADE_PATCHES   := eco/rhea_atu_eco1_rtl.patch eco/rhea_atu_eco1_tb.patch $(GRADE_RTL_PATCH)
 GRADE_SDC_FILES := constraints/rhea_atu_common.sdc constraints/rhea_atu_1120_func.sdc \
@@ -34,7 +35,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     SDC_FILES="$(GRADE_SDC_FILES)" \
     RTL_FILES="$(GRADE_RTL_FILES)" \
     BENCH_FILES="$(GRADE_TB_FILES) $(wildcard model/*.sv sram/*.sv tb/pending signoff/pending)" \
-    SETTINGS="$(SETTINGS) $(GRADE_SETTINGS)" \
+    SETTINGS="$(SETTINGS) $(GRADE_SETTINGS) $(GRADE_PIN_TABLE)" \
     GRADE_SETTINGS=$(GRADE_SETTINGS) \
     SIGNOFF_CONFIG=$(GRADE_CONFIG) \
     ACTIVITY_PLUSARGS="+test=workload +period_ns=0.892" \
@@ -48,7 +49,7 @@ ifeq ($(GRADE),1120)
 # the activity run reads the grade's design JSON.
 export GRADE_SETTINGS DESIGN_JSON
 
-.PHONY: path-classes-place bench
+.PHONY: path-classes-place bench design-check
 
 # Worst paths by class on the placed database, with the placement's
 # parasitic estimate and ideal clocks: setup at SS, hold at FF.
@@ -71,8 +72,20 @@ $(REPORT_DIR)/place_classes/path_classes.txt: $(CLASS_CORNERS:%=$(REPORT_DIR)/pl
 	    || { cat $(LOG_DIR)/place_classes.log; exit 1; }
 	@tail -1 $@
 
-# Lock, design and bench of the grade, for CI
+# Lock, design and bench of the grade. CI runs lock and design alone,
+# because the ECO's bench runs the same RTL and testbench sources.
 bench: $(SIGNOFF_DIR)/bench.verdict
+design-check: $(SIGNOFF_DIR)/design.verdict
+
+$(STAMP_DIR)/design: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_FILES) FORCE
+	$(call refresh_stamp,$(SIGNOFF_VERSION))
+
+$(SIGNOFF_DIR)/design.verdict: $(STAMP_DIR)/design
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design \
+	    --out $(SIGNOFF_DIR)/design 2>&1 | tee $(SIGNOFF_DIR)/design.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/design/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
+	@cat $@
 
 $(STAMP_DIR)/bench: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_FILES) FORCE
 	$(call refresh_stamp,$(SIGNOFF_VERSION))
@@ -126,9 +139,20 @@ grade-views: grade-src
 	+$(GRADE_MAKE) views
 
 # ---------------------------------------------------------------- sign-off
-# The frozen table of the grade starts from the 1.1 layout.
+# Everything the grade's sign-off runs wait for is built first, beside
+# the block's own build. The frozen table of the grade starts from the
+# 1.1 layout, so the sign-off runs also wait for the ECO's final layout.
+GRADE_LAYOUT_TARGETS := place path-classes-place floorplan-selftest final route congestion views path-classes scan-shift \
+                        scan-selftest reset-x reset-selftest equiv-routed model
+
+grade-layout: grade-src
+	+$(GRADE_MAKE) $(GRADE_LAYOUT_TARGETS)
+
 grade-bench: grade-src
 	+$(GRADE_MAKE) bench
+
+grade-design: grade-src
+	+$(GRADE_MAKE) design-check
 
 grade-function: grade-src
 	+$(GRADE_MAKE) function
@@ -136,10 +160,10 @@ grade-function: grade-src
 grade-early: grade-src
 	+$(GRADE_MAKE) early
 
-grade-signoff: grade-src | eco1-final
+grade-signoff: grade-layout eco1-final
 	+$(GRADE_MAKE) $(GRADE_DIR)/signoff/whole.verdict
 
-grade-release: grade-src | eco1-final
+grade-release: grade-layout eco1-final
 	+$(GRADE_MAKE) $(GRADE_DIR)/signoff/release.verdict
 
 grade-drc-draws: grade-src

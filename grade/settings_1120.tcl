@@ -34,3 +34,10 @@ set hold_margin_cts   14
 set hold_margin_route 14
 set hold_floor_eco    12.0
 set hold_margin_eco   14
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+# The grade drops into the place of release 1.1, so every signal pin
+# keeps its layer, shape and position there.
+set grade_pin_table grade/rhea_atu_1120_pins.txt
