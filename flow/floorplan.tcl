@@ -191,7 +191,7 @@ if {[info exists ::grade_pin_table]} {
         if {[llength [$bterm getBPins]]} { error "pin table gives $name twice" }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-        $bpin setPlacementStatus $status
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
         incr count
     }
     close $table
