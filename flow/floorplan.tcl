@@ -258,7 +258,7 @@ foreach column $columns next [lrange $columns 1 end] {
         lappend bands [list [expr {$x1 + $clearance}] [expr {[lindex $next 0] - $clearance}] channel]
     }
 }
-lappend bands [list [expr {[lindex $columns end 1] + $clearance}] $core_x1 side]
+lappend bands [list [expr {[lindex $columns end 1] + $clearance}] $core_x1 east]
 set span [list [list $core_x0 [lindex $columns 0 0] west] \
                [list [lindex $columns 0 0] [lindex $columns end 1] span] \
                [list [lindex $columns end 1] $core_x1 east]]
@@ -271,8 +271,8 @@ proc band_straps {layer width pitch x0 x1 args} {
         -number_of_straps $count -snap_to_grid {*}$args
 }
 
-set m5_width {column 0.696 channel 0.600 side 0.600}
-set m5_pitch {column 1.536 channel 2.304 side 1.920}
+set m5_width {column 0.696 channel 0.600 side 0.600 east 0.600}
+set m5_pitch {column 1.536 channel 2.304 side 1.920 east 1.920}
 # A grade of the block may set its own (flow/settings.tcl, Grade).
 if {[info exists ::grade_m5_width]} { set m5_width $::grade_m5_width }
 if {[info exists ::grade_m5_pitch]} { set m5_pitch $::grade_m5_pitch }

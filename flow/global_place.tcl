@@ -12,7 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global placement
 # ------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # ------------------------------------------------------------------
 # Scan chains

@@ -91,6 +91,7 @@ set layer_adjustment 0.25
 # Placement
 # ------------------------------------------------------------------
 set place_density  0.60
+set place_options  {}
 set scan_chains    16
 set threads        [setting THREADS 8]
 
