@@ -126,6 +126,58 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------------
+# Macro clock pins against their feeders
+# ------------------------------------------------------------------
+# Each macro's clock arrival is given against the mean and the earliest
+# arrival of the registers that drive its inputs, at SS and FF. Where the
+# settings ask for it (macro_clock_never_late), a macro clocked after
+# the mean of its feeders fails the check.
+proc macro_feeders {macro_name} {
+    set found {}
+    foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} continue
+        foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+            if {[get_property $start is_sequential] && ![get_property $start is_macro]} {
+                dict set found [get_full_name $start] 1
+            }
+        }
+    }
+    dict keys $found
+}
+
+set never_late [expr {[info exists ::macro_clock_never_late] && $::macro_clock_never_late}]
+puts $handle ""
+puts $handle [format "%-24s %-6s %9s %9s %9s %9s %9s" macro corner macro_ps mean_ps offset earliest offset]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set feeders [macro_feeders $name]
+    if {![llength $feeders]} {
+        lappend failures "$name: no register drives its inputs"
+        continue
+    }
+    foreach corner {SS FF} {
+        set macro [late_rise [get_pins $name/clk] clk $corner]
+        set times {}
+        foreach feeder $feeders {
+            set late [late_rise [get_pins -of_objects [get_cells $feeder] -filter "is_register_clock == 1"] clk $corner]
+            if {$late ne ""} { lappend times $late }
+        }
+        if {$macro eq "" || [llength $times] != [llength $feeders]} {
+            lappend failures "$corner $name: clock arrivals missing at the macro or its feeders"
+            continue
+        }
+        set mean     [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        set earliest [tcl::mathfunc::min {*}$times]
+        puts $handle [format "%-24s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f" $name $corner $macro $mean \
+            [expr {$macro - $mean}] $earliest [expr {$macro - $earliest}]]
+        if {$never_late && $macro > $mean} {
+            lappend failures [format "%s %s: clocked %.1f ps after the mean of its feeders" $corner $name [expr {$macro - $mean}]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 puts $handle ""

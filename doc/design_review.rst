@@ -15,7 +15,8 @@ alone. Every finding was shown with a concrete failing case worked by
 hand, and the plan was corrected before any RTL was written. A second
 review covered migration, reset, epoch counting, fill precedence and
 the power grid once the interface specification had been written, and
-a third review covered functional ECO 1. Each row below names the test
+a third review covered functional ECO 1, and a fourth the 1.12 GHz
+grade. Each row below names the test
 or run that keeps the fix in place. Severity
 is serious where the case gives a wrong result, a loss or a missed
 limit, and moderate where it costs performance or a margin.
@@ -346,7 +347,151 @@ place registers over 300 ps at SS, the count to the configuration unit
 unit, 17 of 17 cases passing and one mutant of the clear caught, and
 with timing queries on the 1.0 database.
 
-5 Found sound
+5 Review of the 1.12 GHz grade
+==============================
+
+The plan of the 1.12 GHz grade (block specification, section 12) came
+with five findings from the review of its limits, G1 to G5. Once the
+grade's constraints, settings and first placement stood, an engineer
+with no part in the grade read the requirements, the block and
+interface specifications and the grade's plan, and worked each case
+below by hand, by simulation of the locked testbench on the 1.1 RTL
+and on three hand-made mutants of it, and by timing queries on the 1.0
+and grade databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade promises the 9-cycle hit of release 1.1, but a latency
+       goal of 10 cycles would pass a stage added at stage 8, which the
+       first estimate put 30 ps short.
+     - serious
+     - The grade's latency goal is at most 9 cycles.
+     - Sign-off bench of the grade, figure hit_latency_cycles (9).
+   * - G2
+     - At about 5 % more power the IR estimate at placement reaches the
+       plan's gate of 2.5 %, and the macro power estimates still held
+       the 1.0625 GHz figures.
+     - minor
+     - The macro estimates scale with the clock (2.64 and 4.22 mW), also
+       in the estimate at placement. Above the gate, density at the
+       centre is lowered first, and the grid changes only within the
+       track shares with the supply pins kept.
+     - Static IR at placement (run 13: 2.55 %, listed open after three
+       trials); sign-off power and ir of the grade.
+   * - G3
+     - A tag macro clock 15 ps late stays within insertion and skew
+       but turns the 13.4 ps macro-input hold at FF negative.
+     - minor
+     - Useful skew never makes a macro clock late against its feeders.
+       The macro clock buffers of the grade are chosen at SS and FF,
+       and the grade's clock check fails a macro clocked after the
+       mean of its feeders at either corner.
+     - The project's clock check on the grade (macro table, seen to
+       fail on the 1.0 tree, where one macro is 7.1 ps late at SS);
+       sign-off hold at FF.
+   * - G4
+     - The locked testbench runs at 941 ps unless told otherwise, so
+       the grade's power would be judged on activity at the wrong clock.
+     - minor
+     - The grade's design description gives clk as 0.892 ns, which the
+       sign-off bench passes as ``+period_ns``, and the activity run of
+       the IR estimate passes the same.
+     - Sign-off bench and power of the grade; the activity log reads
+       clk 0.892 ns.
+   * - G5
+     - A ratio of 0.948 does not give two of the rounded budgets, and
+       scaled test ports would have lost 16 ps of external delay.
+     - minor
+     - The ratio is 1.0625 / 1.12 = 0.9487, and the test ports keep
+       330 ps in the functional mode.
+     - Sign-off timing of the grade against its locked limits.
+   * - G6
+     - The locked testbench's migration run fails on the unchanged 1.1
+       RTL at 892 ps: its sweep reaches the request 8 to 11 edges before
+       the start edge, never 7, because the lead measured once in the
+       first trial drifts over the APB crossing. It fails at 0.900 ns
+       too and passes at 0.850, 0.880, 0.920 and 0.941 ns.
+     - serious
+     - The testbench is locked and may not change in this job. The run
+       is listed in tb/pending with its figures. The grade's RTL is
+       the 1.1 RTL unchanged, whose bench passes the run at 941 ps.
+     - tb/pending; the ECO's bench (same RTL and testbench sources).
+   * - G7
+     - The pin placer put 554 of the grade's 583 signal pins elsewhere
+       than in 1.1, because it places by wire length on the grade's
+       netlist, so the grade was no drop-in and its port figures were
+       read on the wrong pins.
+     - serious
+     - Every signal pin is placed from a table of the 1.1 layout,
+       generated from its routed DEF and committed with its generator.
+     - Sign-off frozen check of the grade (ports, pins, pin order and
+       outline against the 1.1 DEF).
+   * - G8
+     - The locked bench does not prove the grade's cycle behaviour
+       equal to 1.1: a mutant that answers corrected and bounds-fault
+       hits one cycle late, and one that takes the migration hold
+       compare a stage early, both pass it.
+     - serious
+     - The grade has no RTL change, so its RTL is that of release 1.1.
+       An RTL change would need a lockstep comparison with 1.1 at
+       every port.
+     - The grade's patched sources equal the ECO's (same patches, no
+       grade patch); routed equivalence of the grade to that RTL.
+   * - G9
+     - Lower cell density at the centre cannot meet the IR gate, since
+       the bank span's cells draw under 7 % of its power.
+     - moderate
+     - Measured in run 13: density gave nothing, and the M5 changes that
+       met the gate raised the global-route overflow fivefold. The gate
+       stays missed and listed, and the grid of 1.1 is kept.
+     - Run 13; sign-off ir of the grade against 3 %.
+   * - G10
+     - At FF, 9 of the 10 macro clocks of 1.1 arrive after some of the
+       registers that drive them (up to 11.3 ps), and the flow chose
+       the macro buffers against the mean at SS only.
+     - moderate
+     - As G3. Hold at every macro input is repaired and judged at FF by
+       sign-off; the macro table gives the earliest feeder as well.
+     - The project's clock check on the grade; sign-off hold at FF.
+   * - G11
+     - The flow repaired hold to 10, 8 and 5 ps, so a grade at +6 ps
+       would pass while flat chip timing takes 4 to 6 ps of it.
+     - moderate
+     - The grade repairs hold to 14 ps after the tree and at global
+       route, and the ECO stage repairs any hold under 12 ps.
+     - Sign-off hold at FF of the grade; path classes at FF.
+   * - G12
+     - Preparing the window base and bounds per way in stage 7 needs
+       the offset, which only the request table holds; carrying it
+       takes 704 flops and most of the room under the 53 % ceiling.
+     - moderate
+     - No rebalancing: the paths by class at placement and after
+       routing gave no cause for an RTL change.
+     - Run 13 and the grade's path classes.
+   * - G13
+     - Useful skew at port registers could pass the sign-off port-skew
+       bar (5 % of 892 ps, 44.6 ps) without notice.
+     - moderate
+     - The sign-off clocks check judges it on the grade.
+     - Sign-off clocks of the grade.
+   * - G14
+     - The ratio was given as 892 / 941, the test ports' reason named
+       only chain 15, the whole-design figure of run 8 was sign-off's
+       in a column of project figures, and the IR text said "about
+       2.5 %".
+     - minor
+     - Corrected in the block specification, section 12.
+     - \-
+
+6 Found sound
 =============
 
 The reviews also recomputed the following and found them correct:

@@ -757,10 +757,12 @@ Uncertainty, OCV, insertion, skew          28 / 8 ps, 5 %, 350 ps, 80 ps, the sa
 IR drop, track shares, top layer           3 %, 30 / 12 %, M7      the same
 =========================================  ======================  ======================
 
-Each functional budget of clk keeps its share of the cycle, 892 / 941 =
-0.9487 of the block's figure, rounded up to the picosecond, because the
-neighbours close at the same clock. The test ports keep 330 ps, because
-chain 15 shifts on pclk, whose period does not change. The uncertainty
+Each functional budget of clk keeps its share of the cycle, the clock
+ratio 1.0625 / 1.12 = 0.9487 times the block's figure, rounded up to
+the picosecond, because the neighbours close at the same clock. The
+test ports keep the block's 330 ps in the functional mode, where they
+carry no transfer, and chain 15 on pclk keeps its budget with its
+clock. The uncertainty
 stays in picoseconds, since jitter and margin do not scale with the
 period. The macro power estimates scale with the clock (x 1.054, rounded
 up). The latency limit is the 9 cycles of the block's pipeline, so that
@@ -787,8 +789,8 @@ cpl0, cpl1          South  314            550          583
 Test, func mode     South  330            534          583
 ==================  =====  =============  ===========  ===========
 
-Each port path loses 25 to 33 ps against the block, and every internal
-path loses the full 49 ps. The two macro paths are budgeted as follows.
+Each functional port path loses 25 to 33 ps against the block, and the
+test ports and every internal path lose the full 49 ps. The two macro paths are budgeted as follows.
 
 =============================================  =================================
 Path                                           Budget (ps)
@@ -807,10 +809,11 @@ because flat chip timing can take 4 to 6 ps of it. Useful skew is
 allowed only inside the insertion and skew limits and never makes a
 macro clock pin late against the registers that drive it (section 7.3),
 because the macro inputs have about 13 ps of hold at FF. The static IR
-estimate at placement rises by about 5 % with the power, to about
-2.5 %, the gate of section 8.4. Above the gate, cell density at the
-block centre is lowered first, and the grid changes only within the
-track shares with the supply pins kept.
+estimate at placement rises with the power by about 5 %, to the gate of
+2.5 % of section 8.4. Above the gate, cell density at the block centre
+is lowered first, and the grid changes only within the track shares
+with the supply pins kept. The grade's first placement read 2.55 %, and
+neither remedy met the gate without a cost in routing (section 12.4).
 
 12.3 Worst paths by class
 -------------------------
@@ -823,22 +826,22 @@ with ideal clocks. Both are given below, in ps.
 ================================================  =========  ====  ========  =======
 Class                                             Run 8      Loss  Estimate  Run 13
 ================================================  =========  ====  ========  =======
-Stage 8 window add into the request-table entries +18.6      49    -30       +47.3
-Stage 8 window add into the response register     +25.4      49    -24       +49.3
-Response ready into the response state            +22.1      28    -6        +25.7
-Fill ports into the miss queue                    +21.6      25    -3        +26.7
-Stage 4 into the macro address pins               +58.2      49    +9        +57.0
-Stage 6 tag correction and compare                +88.8      49    +40       +69.8
-Stage 7 way select                                +132.8     49    +84       +126.0
-Stage 5 macro read capture                        +617.7     49    +569      +594.4
-Request inputs into stage 0                       \-         30    \-        +282.6
-Response register to the response outputs         \-         28    \-        +72.4
-Whole design                                      +28.4      49    -21       +25.7
+Stage 8 window add into the request-table entries +18.6      49    -30       +60.8
+Stage 8 window add into the response register     +25.4      49    -24       +41.3
+Response ready into the response state            +22.1      28    -6        +26.8
+Fill ports into the miss queue                    +21.6      25    -3        +23.9
+Stage 4 into the macro address pins               +58.2      49    +9        +60.6
+Stage 6 tag correction and compare                +88.8      49    +40       +70.7
+Stage 7 way select                                +132.8     49    +84       +130.4
+Stage 5 macro read capture                        +617.7     49    +569      +594.0
+Request inputs into stage 0                       \-         30    \-        +338.4
+Response register to the response outputs         \-         28    \-        +84.8
+Whole design                                      +18.6      49    -30       +23.9
 ================================================  =========  ====  ========  =======
 
 Synthesis at 892 ps sized the stage 8 logic for the shorter period, and
-the placement's repair took SLVT to 16.7 % of cells (19.6 % in release
-1.0 after routing). No class misses setup at placement. The placed
+the placement's repair took SLVT to 15.1 % of cells (13.0 % in release
+1.0 at the same stage). No class misses setup at placement. The placed
 figures use ideal clocks and estimated wires, and release 1.0 gained
 20 ps between its placement (run 2, +8.5 ps) and sign-off (run 5,
 +28.4 ps),

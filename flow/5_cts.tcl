@@ -224,22 +224,32 @@ proc feeders {macro_name} {
     dict keys $found
 }
 
-proc late_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+proc late_arrival {pin {scene SS}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
         error "no clk arrival at [get_full_name $pin]"
     }
     return $late
 }
 
-proc macro_offset {macro_name names} {
+proc macro_offset {macro_name names {scene SS}} {
     set sum 0.0
     foreach name $names {
-        set sum [expr {$sum + [late_arrival [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]]}]
+        set sum [expr {$sum + [late_arrival [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] $scene]}]
     }
     set reference [expr {$sum / [llength $names]}]
-    set macro [late_arrival [get_pins $macro_name/clk]]
+    set macro [late_arrival [get_pins $macro_name/clk] $scene]
     list $macro $reference [expr {$macro - $reference}]
+}
+
+# The offset judged is the latest over the scenes of the settings.
+proc worst_offset {macro_name names} {
+    set worst ""
+    foreach scene $::macro_clock_scenes {
+        set offset [lindex [macro_offset $macro_name $names $scene] 2]
+        if {$worst eq "" || $offset > $worst} { set worst $offset }
+    }
+    return $worst
 }
 
 # Each macro buffer tries three levels of the tree and five sizes, and
@@ -247,7 +257,7 @@ proc macro_offset {macro_name names} {
 # the 30 ps early allowance.
 set levels      3
 set sizes       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set aim         -10.0
+set aim         $macro_clock_aim
 set early_limit -30.0
 
 proc choice_cost {offset} {
@@ -277,7 +287,7 @@ dict for {macro_name buffer} $macro_buffers {
         foreach size $sizes {
             $buffer swapMaster [$db findMaster $size]
             estimate_parasitics -placement
-            set offset [lindex [macro_offset $plain $names] 2]
+            set offset [worst_offset $plain $names]
             if {![llength $best] || [choice_cost $offset] < [choice_cost [lindex $best 0]]} {
                 set best [list $offset $feed $size]
             }

@@ -65,6 +65,11 @@ repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin $hold_margin_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+# The incremental session leaves the overflow of the nets it rerouted,
+# so a grade may route every net again before detailed routing.
+if {$route_full_reroute} {
+    global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+}
 check_placement -report_file_name $report_dir/route_placement_check.txt
 
 estimate_parasitics -global_routing

@@ -12,6 +12,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global placement
 # ------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach box $place_soft_blockages {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # ------------------------------------------------------------------

@@ -86,14 +86,26 @@ set tap_distance     25
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
+set route_full_reroute 0
 
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 set place_density  0.60
 set place_options  {}
+# Soft placement blockages, {x0 y0 x1 y1} in um, that keep cells out
+# of a box and leave its tracks to the routes
+set place_soft_blockages {}
 set scan_chains    16
 set threads        [setting THREADS 8]
+
+# ------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------
+# Each macro clock buffer aims this many ps before the mean arrival of
+# the macro's feeders, judged at the latest over these scenes.
+set macro_clock_aim    -10.0
+set macro_clock_scenes {SS}
 
 # ------------------------------------------------------------------
 # Repair margins (ps)

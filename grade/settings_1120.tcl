@@ -26,6 +26,20 @@ set grade_tree_uw_per_sink 0.43
 set grade_ir_place_open "2.55 % against the 2.5 % gate; density and M5 changes in the channels tried, see run 13"
 
 # ------------------------------------------------------------------
+# Placement and global route
+# ------------------------------------------------------------------
+# The first route of the grade overflowed on 2,323 gcell edges, 78 % of
+# them vertical in the east region, where M5 carried the 62 % grid of
+# the sides although that region draws under 1 % of the power. Its M5
+# straps stand twice as far apart, the placer swells cells towards 80 %
+# of the routing capacity and spreads to 58 %, and every net is routed
+# again after the repair (run 14).
+set grade_m5_pitch       {column 1.536 channel 2.304 side 1.920 east 3.072}
+set place_options        {-routability_target_rc_metric 0.80}
+set place_density        0.58
+set route_full_reroute   1
+
+# ------------------------------------------------------------------
 # Repair margins (ps)
 # ------------------------------------------------------------------
 # Hold at FF is planned at 10 ps or more on the block's own paths, as
@@ -41,3 +55,15 @@ set hold_margin_eco   14
 # The grade drops into the place of release 1.1, so every signal pin
 # keeps its layer, shape and position there.
 set grade_pin_table grade/rhea_atu_1120_pins.txt
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# Useful skew never makes a macro clock pin late against the registers
+# that drive it, so the clock tree check fails a macro clocked after the
+# mean of its feeders.
+set macro_clock_never_late 1
+# The macro clock buffers are chosen at SS and FF, since a buffer chosen
+# at SS alone left a macro 3.6 ps after its feeders at FF once routed.
+set macro_clock_aim    -12.0
+set macro_clock_scenes {SS FF}
