@@ -9,6 +9,7 @@ import hashlib
 import os
 import re
 import sys
+import glob
 import tomllib
 
 TOP = "rhea_atu"
@@ -758,7 +759,10 @@ def run(view_dir):
     for corner in corners:
         label = f"model sdc {corner}"
         drivers = 0
-        for name in (f"{TOP}_func.sdc", f"{TOP}_common.sdc"):
+        # The func SDC of a grade has the grade's name.
+        func_names = sorted(os.path.basename(path) for path in glob.glob(f"{view_dir}/sdc/{corner}/*func.sdc"))
+        func_name = func_names[0] if len(func_names) == 1 else f"{TOP}_func.sdc"
+        for name in (func_name, f"{TOP}_common.sdc"):
             text = attempt(label, lambda: read_text(f"{view_dir}/sdc/{corner}/{name}"))
             if text is None:
                 break

@@ -8,7 +8,7 @@
 # applied to a copy under the grade's folder, so the block's sources
 # and everything the 1.0 and ECO 1 builds read stay as they are.
 
-.PHONY: grade grade-src grade-synth grade-place grade-route grade-final grade-checks grade-views grade-layout \
+.PHONY: grade grade-src grade-same-sources grade-synth grade-place grade-route grade-final grade-checks grade-views grade-layout \
         grade-bench grade-design grade-early grade-function grade-signoff grade-release grade-drc-draws
 
 GRADE_NAME      := rhea_atu_1120
@@ -116,6 +116,16 @@ $(GRADE_SRC)/applied.txt: $(STAMP_DIR)/grade_src
 	cp -r rtl tb $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > applied.txt
+
+# Without an RTL patch of its own, the grade's RTL and testbench copies
+# must equal the ECO's file by file, which makes the ECO's bench a run
+# of the grade's sources.
+grade-same-sources: $(GRADE_DIR)/reports/same_sources.txt
+
+$(GRADE_DIR)/reports/same_sources.txt: $(GRADE_SRC)/applied.txt $(ECO_SRC)/applied.txt checks/same_sources.py
+	@mkdir -p $(@D)
+	$(if $(GRADE_RTL_PATCH),@echo "the grade has an RTL patch of its own and its sources differ from the ECO sources"; exit 1)
+	python3 checks/same_sources.py $(ECO_SRC)/applied.txt $(GRADE_SRC)/applied.txt $@.new && mv $@.new $@
 
 # ---------------------------------------------------------------- flow
 grade-synth: grade-src
