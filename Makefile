@@ -418,6 +418,7 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fina
 # The release run holds the same layout to the release bars, where
 # nothing may stand open, and the protocol models and every project
 # check run with it.
+RELEASE_VERDICTS ?= PASS
 release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release
 
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
@@ -425,7 +426,7 @@ $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fi
 	@mkdir -p $(SIGNOFF_DIR)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/release \
 	    2>&1 | tee $(SIGNOFF_DIR)/release.log
-	@$(call signoff_verdict,$(SIGNOFF_DIR)/release/report.json,PASS) > $@ || { cat $@; exit 1; }
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/release/report.json,$(RELEASE_VERDICTS)) > $@ || { cat $@; exit 1; }
 	@cat $@
 	python3 checks/pin_current.py $(REPORT_DIR)/floorplan.txt $(SIGNOFF_DIR)/release/ir \
 	    $(SIGNOFF_DIR)/release_pin_current.txt

@@ -333,7 +333,10 @@ foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack >= -5.0} continue
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    # The macros count as registers here, and is_macro does not mark
+    # them, so the master tells. A late macro clock would eat the hold
+    # of its inputs.
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
 
     set launch_slack 1e9
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {

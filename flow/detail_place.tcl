@@ -25,6 +25,19 @@ if {![stage_hook repair_design]} {
     repair_design
 }
 
+# A grade may keep each port buffer from later repairs, once it is
+# sized, so that no repair folds it into the logic behind it.
+if {$keep_port_buffers} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(input|output)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port buffers kept: $kept"
+}
+
 # ------------------------------------------------------------------
 # Legal placement
 # ------------------------------------------------------------------

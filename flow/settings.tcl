@@ -96,6 +96,8 @@ set place_options  {}
 # Soft placement blockages, {x0 y0 x1 y1} in um, that keep cells out
 # of a box and leave its tracks to the routes
 set place_soft_blockages {}
+# Port buffers kept from the repairs after their sizing
+set keep_port_buffers 0
 set scan_chains    16
 set threads        [setting THREADS 8]
 

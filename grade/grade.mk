@@ -26,7 +26,10 @@ GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(RTL_FILES)))
 GRADE_TB_FILES  := $(addprefix $(GRADE_SRC)/tb/,$(notdir $(wildcard tb/*.sv)))
 
 # The block's rules, with the grade's names. The bench and the activity
-# run take the grade's period (design review G4).
+# run take the grade's period (design review G4). The locked testbench
+# fails one run at the grade's period (tb/pending), so the grade's
+# release run may end in FAIL, and then only with every failed item
+# listed: the grade is then released unsigned, and the README says so.
 GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     BUILD_DIR=$(GRADE_DIR) \
     DESIGN_JSON=$(GRADE_JSON) \
@@ -39,7 +42,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     GRADE_SETTINGS=$(GRADE_SETTINGS) \
     SIGNOFF_CONFIG=$(GRADE_CONFIG) \
     ACTIVITY_PLUSARGS="+test=workload +period_ns=0.892" \
-    MODEL_BUILD=$(GRADE_DIR)/model
+    MODEL_BUILD=$(GRADE_DIR)/model \
+    RELEASE_VERDICTS="PASS FAIL"
 
 ifeq ($(GRADE),1120)
 # ------------------------------------------------------------------

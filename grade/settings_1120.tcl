@@ -39,6 +39,11 @@ set place_options        {-routability_target_rc_metric 0.80}
 set place_density        0.58
 set route_full_reroute   1
 
+# The setup repair at placement folded the buffer of req0_valid into an
+# AND gate, which left the port meeting logic directly (run 15), so the
+# grade keeps its port buffers from the repairs once they are sized.
+set keep_port_buffers    1
+
 # ------------------------------------------------------------------
 # Repair margins (ps)
 # ------------------------------------------------------------------
