@@ -28,14 +28,21 @@ if {![stage_hook repair_design]} {
 # A grade may keep each port buffer from later repairs, once it is
 # sized, so that no repair folds it into the logic behind it.
 if {$keep_port_buffers} {
+    # The buffer is the one cell on the port's net, whoever placed it.
     set kept 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(input|output)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+        if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+            [lindex $cells 0] setDoNotTouch 1
             incr kept
+        } else {
+            lappend bare [$bterm getName]
         }
     }
-    puts "port buffers kept: $kept"
+    puts "port buffers kept: $kept, ports without a buffer of their own: [llength $bare] ([lrange $bare 0 9])"
 }
 
 # ------------------------------------------------------------------
@@ -51,6 +58,16 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 global_connect
+
+# Once the setup repair at placement is past, the kept port buffers are
+# freed, so that the later repairs may size them.
+if {$keep_port_buffers} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]] && ![string match macro_clock* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+}
 check_placement -report_file_name $report_dir/detail_place_check.txt
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -error_file $report_dir/grid_$net_name.txt

@@ -41,7 +41,8 @@ set route_full_reroute   1
 
 # The setup repair at placement folded the buffer of req0_valid into an
 # AND gate, which left the port meeting logic directly (run 15), so the
-# grade keeps its port buffers from the repairs once they are sized.
+# grade keeps its port buffers through that repair. Kept through every
+# later repair as well, they cost 16 ps of setup at the fill ports.
 set keep_port_buffers    1
 
 # ------------------------------------------------------------------
