@@ -855,5 +855,27 @@ placement and buffering of the port paths beside their pins, cell
 choice with SLVT under 25 % of cells, rebalancing of the hit pipeline
 without an added stage, and useful skew inside the limits. No class
 missed at the first placement, so the grade was taken to the clock tree
-and routing with the block's flow and settings, and each later miss is
-given below with the fix chosen for it.
+and routing with the block's flow and settings. The grade needed no RTL
+change, so its RTL is that of release 1.1. The misses found later and
+the fix chosen for each are as follows.
+
+=========================================  =====================================================
+Miss                                       Fix
+=========================================  =====================================================
+Static IR at placement 2.55 %, gate 2.5 %  None that keeps routing: lower density over the banks
+                                           gave nothing, and more M5 in the channels met the gate
+                                           but overflowed their vertical routes. Listed as open,
+                                           judged by sign-off against 3 %.
+Global-route overflow, 2,323 gcell edges,  M5 in the east region at half density (it draws under
+78 % vertical in the east region           1 % of the power), a routability aim of 0.80, density
+                                           0.58, and a full global route after the repair.
+Signal pins off their 1.1 places           Pins placed from a table of the 1.1 layout.
+A macro clock 13 ps after its feeders      Macros left out of the useful skew step, and macro
+                                           clock buffers chosen at SS and FF, 12 ps early.
+A port buffer folded into logic            Port buffers kept through the setup repair at
+                                           placement.
+Hold under 10 ps at FF                     Hold repaired to 14 ps, ECO stage below 12 ps.
+=========================================  =====================================================
+
+The grade's settings are ``grade/settings_1120.tcl``, and the runs that
+called for each fix are runs 13 to 15 of the run table.

@@ -84,29 +84,60 @@ The east M5 change raises the static IR estimate at placement of
 trial 3 from 2.55 % to 2.57 % (VDD). The gate is already listed as open
 (run 13), and sign-off judges the routed figure against 3 %.
 
-3 Route
-=======
+3 Sign-off run
+==============
 
-Run 15 is ``make grade-signoff`` at commit 673c6ae, the build of the
-grade with the settings of trial 13. Detailed routing started from a
-global route that overflowed on 21 gcell edges by 21 tracks against the
-derated capacity, none short of real tracks and no gcell above 100 %
-of what detailed routing can fill (worst 99 % at (47.9, 77.5) um).
+Run 15 is the grade's build at commit cebe7df, with the settings of
+trial 13 (commit 673c6ae), the macros left out of the useful skew step
+and the port buffers kept, followed by ``signoff run
+signoff/rhea_atu_1120.toml --record`` on seven threads (43 min 31 s).
+Detailed routing started from a global route that overflowed on 26
+gcell edges by 26 tracks against the derated capacity, none short of
+real tracks and no gcell above 100 % of what detailed routing can fill.
 That is the residue of section 2, scattered single edges over the
-channels and the north strip, and the record gives it here, as the
-grade's plan asks for a route started without overflow. Detailed
-routing took 43 s (87 s in run 14) and ended with no DRC marker.
+channels and the north strip. Detailed routing ended with no DRC
+marker.
 
 ==============================  ==============  ==========
 Flow figure                     Run 14          Run 15
 ==============================  ==============  ==========
-Overflow, edges / tracks        2,323 / 2,489   21 / 21
-Setup at SS, global route       +5.1 ps         +13.7 ps
-Setup at SS, detailed route     +11.8 ps        +16.6 ps
-Hold at FF, detailed route      +11.5 ps        +6.7 ps
-Hold at FF after the ECO stage  \-              +13.9 ps
+Overflow, edges / tracks        2,323 / 2,489   26 / 26
+Setup at SS, global route       +5.1 ps         0.0 ps
+Setup at SS, detailed route     +11.8 ps        +13.7 ps
+Hold at FF, detailed route      +11.5 ps        +9.5 ps
+Hold at FF after the ECO stage  \-              +14.3 ps
 ==============================  ==============  ==========
 
-The ECO stage repaired hold, which stood at 6.7 ps under the grade's
-floor of 12 ps after detailed routing, to 13.9 ps at FF with no change
-to setup.
+Sign-off passed 24 checks. The migration run of the locked testbench
+failed at 892 ps, as in run 13, and with it coverage, mutants and the
+run on both gate netlists, all listed in tb/pending. One check failed
+that no row lists:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: req0_valid
+
+The setup repair at placement had folded the buffer that the timing-
+driven placer put on req0_valid into an AND2 gate. The port buffers are
+now kept through that repair and freed after it (commit 09dac1f);
+kept through every later repair as well, they cost 16 ps of setup at
+the fill ports in a trial build (-0.3 ps in the flow). Its figures,
+with run 15's rows written to runs/signoff.csv, were:
+
+==================================  ================
+Sign-off figure                     Run 15
+==================================  ================
+Setup WNS func, SS / TT / FF        +16.6 / +123.6 / +179.8 ps
+Hold WNS func, SS / TT / FF         +32.4 / +22.4 / +13.2 ps
+Setup WNS shift, SS                 +725.6 ps
+Clock latency, skew, port skew      248.0, 56.0, 40.0 ps
+Static IR                           2.01 %
+Power, workload at TT               80.96 mW
+Hit latency, translations a cycle   9 cycles, 1.759
+==================================  ================
+
+Run 16 is ``.ci/run`` on a clean clone of cebe7df with an empty HOME,
+eight threads: pass in 14 min 48 s, with the grade's lock, design,
+source check and early run on its own placement beside the block's
+function run and the ECO's bench.

@@ -29,6 +29,11 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 10     fe2b7a9  ECO 1 trials     +27.5     0         +6.2       \-        0      15,196
 11     3a04fc0  make release     +27.5     0         +6.2       \-        0      15,196
 12     3a04fc0  CI (make test)   \-        \-        \-         \-        \-     15,196
+13     a9204ce  grade placement  +23.9     0         \-         435       \-     15,180
+14     a9204ce  grade route      +11.8     0         +11.5      2,323     0      15,180
+15     cebe7df  grade sign-off   +16.6     0         +13.2      26        0      15,180
+16     cebe7df  CI (make test)   \-        \-        \-         \-        \-     15,180
+17     09dac1f  make release     \-        \-        \-         35        0      15,180
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -76,4 +81,10 @@ The records of the runs that decided something are
 ``2026-12-22-whole-signoff.rst`` (runs 4 to 6),
 ``2026-12-22-frozen-outline.rst`` (run 7),
 ``2026-12-22-release-1.0.rst`` (runs 8 and 9) and
-``2026-12-23-eco1-release-1.1.rst`` (runs 10 to 12).
+``2026-12-23-eco1-release-1.1.rst`` (runs 10 to 12),
+``2026-12-23-grade-first-placement.rst`` (run 13) and
+``2026-12-23-grade-route.rst`` (runs 14 to 16). Runs 13 to 17 are the
+1.12 GHz grade, at 892 ps, with the flow's figures for runs 13 and 14,
+sign-off's for run 15, and the flow's overflow for run 17, whose
+release sign-off of the block and the grade stopped without a report
+(README).

@@ -11,6 +11,41 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
+**Release 1.2 is not made.** It adds the 1.12 GHz grade `rhea_atu_1120`
+(892 ps, block specification section 12, `grade/`), built afresh from
+the 1.1 RTL with no RTL change, on the 1.1 outline, pins and grid plan.
+Its release run (run 17, `make -j3 release` on a clean clone of commit
+09dac1f) rebuilt 1.0 and 1.1 byte for byte in final.def and final.v,
+gave SIGNOFF PASS for `rhea_atu_eco1` under the release bars, and built
+the grade's layout (final.def equal to the development build of the
+same commit); the release sign-off runs of `rhea_atu` and
+`rhea_atu_1120` stopped after their design check without a report, and
+the cause was not read before the session ended. **The grade is not
+signed off**: the locked 1.1 testbench fails its migration run at
+892 ps (a sweep calibration of the testbench, the same run passes at
+941 ps on the same RTL), which also stops the grade's coverage and
+mutants and fails that run on the gate netlists; all four are listed in
+`tb/pending`. The grade's last whole sign-off (run 15, commit cebe7df)
+passed every other check but one port without a buffer (`req0_valid`),
+fixed in 09dac1f and not yet signed off again.
+
+| Grade target (run 15 unless noted) | Limit | rhea_atu_1120 |
+|---|---|---|
+| Setup WNS func, SS / TT / FF | >= 0 | +16.6 / +123.6 / +179.8 ps (09dac1f, project extraction: +3.8 ps at SS) |
+| Hold WNS func, SS / TT / FF | >= 0 (plan 10 ps at FF) | +32.4 / +22.4 / +13.2 ps (09dac1f, project extraction: +12.0 ps at FF) |
+| Conflict-free hit latency | <= 9 cycles | 9 |
+| Translations per cycle | >= 1.4 | 1.759 |
+| Static IR at placement | plan gate 2.5 % | 2.54 % (09dac1f), open: listed in the grade settings |
+| Static IR, sign-off | <= 3 % | 2.01 % |
+| Power, workload at TT | estimate | 80.96 mW |
+| Clock latency / skew / port skew | 350 / 80 / 44.6 ps | 248.0 / 56.0 / 40.0 ps |
+| Global-route overflow at detailed routing | plan 0 | 35 edges (09dac1f), none short of tracks |
+| SLVT share | <= 28 % | 15.1 % (own check, 09dac1f) |
+| Frozen ports, pins, pin order, outline vs 1.1 | unchanged | unchanged; LEF view identical to 1.1 |
+| Bench, coverage, mutants, gatesim | pass | migration run fails at 892 ps (tb/pending); coverage and mutants not run |
+| Electrical | pass | run 15: req0_valid without a port buffer; fixed in 09dac1f, not re-signed |
+| DRC draws beyond the sign-off sample | | not run on the grade |
+
 **Release 1.1** of the block is commit 3a04fc0 (tag `rhea_atu-1.1`).
 It is release 1.0 with functional ECO 1, which adds the register
 UNCORRECTABLE_LOCATION at 0x164 (interface specification, section 8.1).
