@@ -47,6 +47,14 @@ OPENROAD        ?= openroad
 SIGNOFF         ?= signoff
 SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
 
+# A whole or release sign-off run of this block holds up to about 15 GB,
+# and three side by side ran this machine out of memory (runs 17 and
+# 18). Whole, release and DRC runs therefore take one lock in the build
+# folder and run one at a time, across make's jobs and the grade's and
+# ECO's rules; partial runs for CI are small and keep running in
+# parallel.
+SIGNOFF_ONE_AT_A_TIME := flock build/.signoff.lock
+
 export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
 
 all: views eco1 grade
@@ -410,7 +418,7 @@ $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DES
 $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route views path-classes \
                                               scan-shift scan-selftest reset-x reset-selftest equiv-routed
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/whole \
 	    2>&1 | tee $(SIGNOFF_DIR)/whole.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/whole/report.json,PASS OPEN) > $@ || { cat $@; exit 1; }
 	@cat $@
@@ -424,7 +432,7 @@ release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grad
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
                                                 path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/release \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/release \
 	    2>&1 | tee $(SIGNOFF_DIR)/release.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/release/report.json,$(RELEASE_VERDICTS)) > $@ || { cat $@; exit 1; }
 	@cat $@
@@ -445,7 +453,7 @@ drc-draws: $(SIGNOFF_DIR)/drc_windows.txt
 
 $(DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_seed%.verdict): $(SIGNOFF_DIR)/drc_seed%.verdict: $(STAMP_DIR)/whole
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --seed $* --out $(SIGNOFF_DIR)/drc_seed$* \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --seed $* --out $(SIGNOFF_DIR)/drc_seed$* \
 	    > $(SIGNOFF_DIR)/drc_seed$*.log 2>&1
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/drc_seed$*/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
 	@tail -1 $@

@@ -287,7 +287,7 @@ ECO_ORDER := eco1-final eco1-checks eco1-views eco1-path-classes eco1-new-paths 
 
 $(SIGNOFF_DIR)/eco1_whole.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/eco1_whole \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/eco1_whole \
 	    2>&1 | tee $(SIGNOFF_DIR)/eco1_whole.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco1_whole/report.json,PASS OPEN) > $@ || { cat $@; exit 1; }
 	@cat $@
@@ -295,7 +295,7 @@ $(SIGNOFF_DIR)/eco1_whole.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 
 $(SIGNOFF_DIR)/eco1_release.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/eco1_release \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --release --out $(SIGNOFF_DIR)/eco1_release \
 	    2>&1 | tee $(SIGNOFF_DIR)/eco1_release.log
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco1_release/report.json,PASS) > $@ || { cat $@; exit 1; }
 	@cat $@
@@ -306,7 +306,7 @@ $(SIGNOFF_DIR)/eco1_release.verdict: $(STAMP_DIR)/eco1_whole | $(ECO_ORDER)
 # Further DRC draws on the ECO's layout
 $(DRC_SEEDS:%=$(SIGNOFF_DIR)/eco1_drc_seed%.verdict): $(SIGNOFF_DIR)/eco1_drc_seed%.verdict: $(STAMP_DIR)/eco1_whole
 	@mkdir -p $(SIGNOFF_DIR)
-	$(PIN) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only drc --seed $* --out $(SIGNOFF_DIR)/eco1_drc_seed$* \
+	$(PIN) $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only drc --seed $* --out $(SIGNOFF_DIR)/eco1_drc_seed$* \
 	    > $(SIGNOFF_DIR)/eco1_drc_seed$*.log 2>&1
 	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco1_drc_seed$*/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
 	@tail -1 $@
