@@ -83,7 +83,10 @@ endef
 # Fails unless a report.json of the sign-off command gives the verdict
 # VERDICTS (PARTIAL for a run with --only or --early) with every check
 # and item passed or listed in signoff/pending, and lists what did not
-# pass.
+# pass. A check that fails with every item passed (a crash, a time-out)
+# is not passed. One whose failing items are all listed counts as
+# listed: a whole run leaves such a check open, and the release bars
+# fail it.
 # $(call signoff_verdict,REPORT_JSON,VERDICTS)
 define signoff_verdict
 python3 -c 'import json, sys; \
@@ -94,7 +97,7 @@ listed = ["OPEN  %s  %s  (signoff/pending: %s)" % (name, item.get("text", ""), i
 bad = ["%s  %s  %s" % (item["status"].upper(), name, item.get("text", "")) for name, item in items \
        if item["status"] != "pass" and "pending" not in item]; \
 bad += ["%s  %s" % (check["status"].upper(), name) for name, check in report["checks"].items() \
-        if check["status"] not in ("pass", "open", "n/a") and all(item["status"] == "pass" or "pending" in item for item in check["items"])]; \
+        if check["status"] not in ("pass", "open", "n/a") and all(item["status"] == "pass" for item in check["items"])]; \
 unjudged = ["N/A   %s" % name for name, check in report["checks"].items() if check["status"] == "n/a"]; \
 print("\n".join(unjudged + listed + bad)); \
 print("%s: %s, %d checks, %d listed in signoff/pending, %d not passed" % (sys.argv[1], report["verdict"], len(report["checks"]), len(listed), len(bad))); \
