@@ -17,10 +17,13 @@ outline was frozen with the RTL. The port behaviour is given in the
 Rhea-ATU interface specification and the implementation in the Rhea-ATU
 block specification.
 
-This is release 1.1, made from release 1.0 by functional ECO 1, which
-adds the register UNCORRECTABLE_LOCATION (interface specification,
-section 8.1). Every measured figure below comes from run 11, the
-release run on a clean checkout at commit 3a04fc0, or from the
+This is release 1.2. Its block ``rhea_atu`` is that of release 1.1,
+made from release 1.0 by functional ECO 1, which adds the register
+UNCORRECTABLE_LOCATION (interface specification, section 8.1). Release
+1.2 adds the 1.12 GHz grade ``rhea_atu_1120``, which section 9
+describes; sections 1 to 8 are those of release 1.1. Every measured
+figure in sections 1 to 8 comes from run 11, the release run of 1.1 on
+a clean checkout at commit 3a04fc0, or from the
 project's own checks in the same build, unless the table names run 8,
 the release run of 1.0 at commit c71e5bf. Each table of figures names
 its run in its last column.
@@ -540,3 +543,155 @@ every corner.
 The kit's behavioral model of the macros ORs write data into the array
 and drives X when ce_in is low. Simulations of the block must use the
 project's own macro models, which write plainly, and not the kit's.
+
+9 The 1.12 GHz grade
+====================
+
+9.1 What the chip sees
+----------------------
+
+The grade ``rhea_atu_1120`` (block specification, section 12) is the
+design of release 1.1 laid out afresh for clk at 1.12 GHz (892 ps). Its
+RTL is that of release 1.1 with no change, so the register map, the
+reset sequence, the modes and the cycle behaviour at every port are
+those of release 1.1, and sections 2 to 7 hold for it unless this
+section says otherwise. Its figures come from run 22, the release run
+of release 1.2 on a clean checkout at commit 511a4d4, and its views
+lie under build/g1120/views. The view comparison is
+``eco/eco1_view_diff.py`` on the views of release 1.1 and of the grade,
+both from run 22.
+
+=======================  ==========================================================  ===
+Item                     Grade against release 1.1                                   Run
+=======================  ==========================================================  ===
+Outline, pins            Unchanged: the LEF view is identical line for line (5,478   22
+                         lines), and the netlist has the same 63 port declarations.
+                         Sign-off's frozen check holds the ports, pins, pin order
+                         and outline of the grade to the routed DEF of release 1.1.
+Supply pins, grid        Unchanged pins. The M5 straps of the east region run at     22
+                         half density (block specification, section 12.4); M6 and
+                         M7 are those of release 1.1.
+Clock and port budgets   clk at 892 ps, port budgets as the interface                \-
+                         specification, section 12, gives them. pclk, the APB
+                         budget and the shift mode are unchanged.
+SDC views                Same commands with the grade's period and budgets. The     22
+                         reference register of the port delays is chosen anew
+                         from the grade's tree.
+Timing model             Same pins and tables. The largest changes are faster       22
+                         output transitions (up to 212 ps at SS on req0_ready),
+                         because the grade's port buffers are larger.
+Orientation, keep-out,   As sections 4 and 6.                                        \-
+resets, modes
+=======================  ==========================================================  ===
+
+9.2 Timing model
+----------------
+
+The minimum periods of the grade's Liberty models, beside those of
+release 1.1 from the same run, are as follows.
+
+======  ==================  ==================  ==================  ==================  ===
+Corner  clk, grade (ps)     clk, 1.1 (ps)       pclk, grade (ps)    pclk, 1.1 (ps)      Run
+======  ==================  ==================  ==================  ==================  ===
+SS      870.4               922.5               672.5               633.6               22
+TT      631.7               675.7               492.2               453.3               22
+FF      521.5               546.5               389.4               352.2               22
+======  ==================  ==================  ==================  ==================  ===
+
+The clk minimum at SS leaves 21.6 ps below the period of 892 ps. The
+pclk minimum rose by 39 ps, far inside its period of 10 ns. The
+remarks of section 8.2 on the macros' typical-only views, the shared
+RC rules, the project's extraction and the handshake bounds hold for
+the grade's models too.
+
+9.3 Clock tree
+--------------
+
+The project's clock tree check on the grade's routed database gives
+the following (limits as section 3: 350 ps of insertion and 80 ps of
+skew on clk).
+
+======  =====  ========  ========  =========  ===
+Corner  Clock  Min (ps)  Max (ps)  Skew (ps)  Run
+======  =====  ========  ========  =========  ===
+SS      clk    253.8     326.6     72.7       22
+TT      clk    191.3     244.1     52.8       22
+FF      clk    156.0     198.5     42.5       22
+SS      pclk   96.3      98.1      1.8        22
+TT      pclk   70.0      73.5      3.5        22
+FF      pclk   55.8      60.1      4.3        22
+======  =====  ========  ========  =========  ===
+
+Every macro clock pin arrives before the mean of the registers that
+drive it, at SS by 17.0 to 33.9 ps and at FF by 7.5 to 15.5 ps
+(block specification, section 12.4). The Liberty models carry the
+tree as in section 3, so the chip tree balances to the grade's own
+tables.
+
+9.4 Supply current and IR
+-------------------------
+
+The grade's rail current from its sign-off power analysis (workload at
+TT, with the activity of the workload run at 892 ps) enters at the same
+M7 pins as in section 5.1, as ``checks/pin_current.py`` sums it from the
+sign-off IR analysis.
+
+======  =====  ==========  ==========  ==========  ==========  ===
+Rail    Edge   West (mA)   Banks (mA)  East (mA)   Total (mA)  Run
+======  =====  ==========  ==========  ==========  ==========  ===
+VDD     North  6.38        46.50       1.64        54.52       22
+VDD     South  5.93        53.43       2.04        61.39       22
+VSS     North  7.29        47.26       3.06        57.61       22
+VSS     South  6.14        49.14       3.02        58.30       22
+======  =====  ==========  ==========  ==========  ==========  ===
+
+The total is 115.91 mA on each rail, 81.14 mW at 0.7 V, of which the
+macros draw 61.11 mW on the grade's macro estimates (2.64 and 4.22 mW),
+6.0 % above release 1.1 (109.35 mA in the same run). The largest
+current through one pin is 2.04 mA on VDD and 1.78 mA on VSS. The
+budget of 126 mA a rail (block specification, section 8.2) holds for
+the grade with 8 % to spare. The static drop of the grade's grid, from
+its M7 pins, is 1.91 % (13.4 mV) on VDD and 1.94 % (13.6 mV) on VSS
+against the block's 3 % (section 5.3); the worst points lie at
+(167.0, 62.9) um on VDD and under the data macro of bank 1 at
+(157.2, 79.6) um on VSS. The remarks of section 5.3 hold for the grade.
+
+9.5 Timing margin inside the grade
+----------------------------------
+
+The grade's own worst slacks are as follows: sign-off's figures from
+the release run, and the project's path classes on the routed database
+with its own extraction, whose figures read a few picoseconds worse.
+
+==============================  ========  =========================================================  ===
+Check                           Slack     Path                                                       Run
+==============================  ========  =========================================================  ===
+Setup at SS, sign-off           +11.6 ps  fill_rsp_job[2] (input, port budget of 446 ps) to the      22
+                                          stale flag of miss-queue entry 13
+Hold at FF, sign-off            +12.0 ps  a scan link in the maintenance data buffer of bank 0,      22
+                                          data_buffer[191] to data_buffer[182], timed in func
+Setup at SS, project            +3.8 ps   fill_rsp_vnode[8] to the stale flag of miss-queue          22
+                                          entry 0 (north class)
+Hold at FF, project             +12.0 ps  a scan link into u_bank0/u_read/stage5_tag_word[8]         22
+Hold at FF at a macro input     +15.9 ps  u_bank1/u_data1/u_sram/wd_in[39] (project, an estimate     22
+                                          on the typical-only macro view)
+==============================  ========  =========================================================  ===
+
+The hold margin at FF of 12.0 ps is above the plan of 10 ps, so flat
+chip timing that reads 4 to 6 ps worse inside a block leaves 6 to 8 ps.
+The setup margin at SS lies on the fill ports, whose budget is 446 ps,
+so the walker's fill responses must meet their budget of the interface
+specification, section 12, exactly.
+
+9.6 State of the grade
+----------------------
+
+The grade is not signed off. Its release run gave every check of
+sign-off a pass apart from those that need the locked testbench of
+release 1.1 to pass at 892 ps: the testbench's migration run fails at
+that period (block specification, section 12; design review G6), and
+with it the coverage, the mutants and that run on both gate netlists.
+These are listed in the testbench's pending list, and the same RTL
+passes them at 941 ps in release 1.1. Its views are built from its
+routed database as for release 1.1 (section 8.1), under
+build/g1120/views, with their manifest.
