@@ -423,7 +423,9 @@ and grade databases.
      - The testbench is locked and may not change in this job. The run
        is listed in tb/pending with its figures. The grade's RTL is
        the 1.1 RTL unchanged, whose bench passes the run at 941 ps.
-     - tb/pending; the ECO's bench (same RTL and testbench sources).
+     - tb/pending; the ECO's bench (same RTL and testbench sources);
+       the grade's release run 22 fails the run and the four items that
+       need it, all listed.
    * - G7
      - The pin placer put 554 of the grade's 583 signal pins elsewhere
        than in 1.1, because it places by wire length on the grade's

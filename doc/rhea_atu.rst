@@ -879,3 +879,10 @@ Hold under 10 ps at FF                     Hold repaired to 14 ps, ECO stage bel
 
 The grade's settings are ``grade/settings_1120.tcl``, and the runs that
 called for each fix are runs 13 to 15 of the run table.
+
+The release run of release 1.2 (run 22) passed every check of the
+grade's sign-off under the release bars but the migration run of the
+locked testbench at 892 ps and the coverage, mutant and gate runs that
+need it, which are listed in the testbench's pending list. Its worst
+setup at SS is +11.6 ps and its worst hold at FF +12.0 ps, at sign-off.
+The grade is therefore released with its views but is not signed off.

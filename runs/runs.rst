@@ -34,6 +34,12 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 15     cebe7df  grade sign-off   +16.6     0         +13.2      26        0      15,180
 16     cebe7df  CI (make test)   \-        \-        \-         \-        \-     15,180
 17     09dac1f  make release     \-        \-        \-         35        0      15,180
+18     4bb3dcf  make release     \-        \-        \-         35        0      15,180
+19     4bb3dcf  CI (make test)   \-        \-        \-         \-        \-     15,180
+20     44d5980  make release     +11.6     0         +12.0      35        0      15,180
+21     44d5980  grade DRC draws  \-        \-        \-         \-        0      15,180
+22     511a4d4  make release     +11.6     0         +12.0      35        0      15,180
+23     770b7ae  CI (make test)   \-        \-        \-         \-        \-     15,180
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -83,8 +89,13 @@ The records of the runs that decided something are
 ``2026-12-22-release-1.0.rst`` (runs 8 and 9) and
 ``2026-12-23-eco1-release-1.1.rst`` (runs 10 to 12),
 ``2026-12-23-grade-first-placement.rst`` (run 13) and
-``2026-12-23-grade-route.rst`` (runs 14 to 16). Runs 13 to 17 are the
+``2026-12-23-grade-route.rst`` (runs 14 to 16) and
+``2026-12-23-release-1.2.rst`` (runs 18 to 23). Runs 13 to 23 are the
 1.12 GHz grade, at 892 ps, with the flow's figures for runs 13 and 14,
-sign-off's for run 15, and the flow's overflow for run 17, whose
-release sign-off of the block and the grade stopped without a report
-(README).
+sign-off's for runs 15, 20 and 22, and the flow's overflow for the
+routed runs. The release sign-off runs of the block and the grade in
+run 17 stopped without a report; run 18 stopped the same way, and the
+kernel's log showed that the machine had run out of memory with three
+sign-off runs side by side. Run 22 is release 1.2: rhea_atu and
+rhea_atu_eco1 signed off under the release bars, and the grade with
+every failed item listed (README).

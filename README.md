@@ -11,40 +11,54 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
-**Release 1.2 is not made.** It adds the 1.12 GHz grade `rhea_atu_1120`
-(892 ps, block specification section 12, `grade/`), built afresh from
-the 1.1 RTL with no RTL change, on the 1.1 outline, pins and grid plan.
-Its release run (run 17, `make -j3 release` on a clean clone of commit
-09dac1f) rebuilt 1.0 and 1.1 byte for byte in final.def and final.v,
-gave SIGNOFF PASS for `rhea_atu_eco1` under the release bars, and built
-the grade's layout (final.def equal to the development build of the
-same commit); the release sign-off runs of `rhea_atu` and
-`rhea_atu_1120` stopped after their design check without a report, and
-the cause was not read before the session ended. **The grade is not
-signed off**: the locked 1.1 testbench fails its migration run at
-892 ps (a sweep calibration of the testbench, the same run passes at
-941 ps on the same RTL), which also stops the grade's coverage and
-mutants and fails that run on the gate netlists; all four are listed in
-`tb/pending`. The grade's last whole sign-off (run 15, commit cebe7df)
-passed every other check but one port without a buffer (`req0_valid`),
-fixed in 09dac1f and not yet signed off again.
+**Release 1.2** is tag `rhea_atu-1.2`, the commit that records run 22:
+`make release` on a clean checkout of commit 511a4d4, whose build
+inputs the tagged commit keeps unchanged (it adds records and
+documents only). It holds two grades of the block:
 
-| Grade target (run 15 unless noted) | Limit | rhea_atu_1120 |
+- `rhea_atu`, release 1.1 below, at 1.0625 GHz. Run 22 rebuilt release
+  1.0 and then ECO 1 from an empty build folder, byte for byte in the
+  final DEF of 1.0 (the sha256 that run 8 recorded), and gave SIGNOFF
+  PASS under the release bars for `signoff/rhea_atu.toml` and
+  `signoff/rhea_atu_eco1.toml`.
+- `rhea_atu_1120`, the 1.12 GHz grade (892 ps, block specification
+  section 12, `grade/`), built afresh from the 1.1 RTL with no RTL
+  change, on the 1.1 outline, pins, pin order and grid plan, with a LEF
+  view identical to that of 1.1. **The grade is not signed off.** Its
+  release run gave SIGNOFF FAIL with every failed item listed in
+  `tb/pending`: the locked 1.1 testbench fails its migration run at
+  892 ps (a sweep calibration of the testbench; the same run passes at
+  941 ps on the same RTL), which also fails that run on both gate
+  netlists and stops the coverage and mutant runs. Every other check
+  of sign-off passed under the release bars (26 checks). Its views and
+  manifest are built from its routed database as for 1.1, and the
+  integration notes give them in section 9.
+
+| Grade target (run 22) | Limit | rhea_atu_1120 |
 |---|---|---|
-| Setup WNS func, SS / TT / FF | >= 0 | +16.6 / +123.6 / +179.8 ps (09dac1f, project extraction: +3.8 ps at SS) |
-| Hold WNS func, SS / TT / FF | >= 0 (plan 10 ps at FF) | +32.4 / +22.4 / +13.2 ps (09dac1f, project extraction: +12.0 ps at FF) |
+| Setup WNS func, SS / TT / FF | >= 0 | +11.6 / +122.9 / +180.0 ps (project extraction: +3.8 ps at SS) |
+| Hold WNS func, SS / TT / FF | >= 0 (plan 10 ps at FF) | +23.4 / +17.2 / +12.0 ps (project extraction: +12.0 ps at FF) |
+| Setup WNS shift, SS | >= 0 | +726.4 ps |
 | Conflict-free hit latency | <= 9 cycles | 9 |
-| Translations per cycle | >= 1.4 | 1.759 |
-| Static IR at placement | plan gate 2.5 % | 2.54 % (09dac1f), open: listed in the grade settings |
-| Static IR, sign-off | <= 3 % | 2.01 % |
-| Power, workload at TT | estimate | 80.96 mW |
-| Clock latency / skew / port skew | 350 / 80 / 44.6 ps | 248.0 / 56.0 / 40.0 ps |
-| Global-route overflow at detailed routing | plan 0 | 35 edges (09dac1f), none short of tracks |
-| SLVT share | <= 28 % | 15.1 % (own check, 09dac1f) |
+| Translations per cycle | >= 1.4 | 1.759 (miss rate 2.67 %) |
+| Static IR, sign-off, VDD / VSS | <= 3 % | 1.91 / 1.94 % |
+| Static IR at placement | plan gate 2.5 % | 2.54 %, open: listed in the grade settings |
+| Power, workload at TT | estimate | 81.14 mW (115.9 mA a rail) |
+| Clock latency / skew / port skew (sign-off) | 350 / 80 / 44.6 ps | 261.0 / 49.0 / 36.4 ps |
+| Clock insertion and skew at SS (own check) | 350 / 80 ps | 253.8 to 326.6 ps, 72.7 ps |
+| Global-route overflow at detailed routing | plan 0 | 35 edges, none short of real tracks |
+| SLVT share (own check) | <= 28 % | 16.7 % |
 | Frozen ports, pins, pin order, outline vs 1.1 | unchanged | unchanged; LEF view identical to 1.1 |
-| Bench, coverage, mutants, gatesim | pass | migration run fails at 892 ps (tb/pending); coverage and mutants not run |
-| Electrical | pass | run 15: req0_valid without a port buffer; fixed in 09dac1f, not re-signed |
-| DRC draws beyond the sign-off sample | | not run on the grade |
+| DRC, LVS, routing, electrical | clean | clean (deck on 64 of 320 windows; ten draws more, 210 in all) |
+| Bench, coverage, mutants, gatesim | pass | migration run fails at 892 ps, on the RTL and both gate netlists; coverage and mutants stop on it (all listed in `tb/pending`) |
+
+![Routed layout of the 1.12 GHz grade](doc/images/rhea_atu_1120_layout.png)
+
+The grade's records are `runs/2026-12-23-grade-first-placement.rst`,
+`runs/2026-12-23-grade-route.rst` and `runs/2026-12-23-release-1.2.rst`
+(runs 13 to 23), its plan and fixes section 12 of the block
+specification, its review rows G1 to G14 in `doc/design_review.rst`,
+and its integration notes section 9 of `doc/integration.rst`.
 
 **Release 1.1** of the block is commit 3a04fc0 (tag `rhea_atu-1.1`).
 It is release 1.0 with functional ECO 1, which adds the register
@@ -150,6 +164,27 @@ hold its changes.
 
 ## Open
 
+- The 1.12 GHz grade is not signed off: the locked 1.1 testbench's
+  migration run fails at 892 ps ("no miss met the start edge at stage 7
+  and at stage 8"), and with it that run on both gate netlists, the
+  coverage run and the mutant run (four rows in `tb/pending`, design
+  review G6). The testbench may not change in this job; it passes at
+  850, 880, 920 and 941 ps and fails at 892 and 900 ps on the same RTL.
+- The grade's static IR estimate at placement (2.54 % on VDD) misses
+  the plan's gate of 2.5 %; the trials that met it overflowed the
+  routing (run 13). Sign-off's routed figure is 1.94 % against 3 %.
+- The grade's detailed routing started from a global route with 35
+  overflowing gcell edges against the derated capacity (plan 0), none
+  short of real tracks, and ended with no DRC marker; nineteen trials
+  moved the residue by 15 to 80 edges without reaching zero (run 14).
+- The grade's rows in `runs/signoff.csv` are those of run 15 (commit
+  cebe7df, before the port-buffer fix); run 22's figures lie within the
+  record check's 2 % (18 of 18 items passed), and no run with
+  `--record` was made after the fix.
+- On the grade's layout the release run's DRC sample and ten draws
+  checked 210 of the 320 windows, all clean; 110 were not checked
+  (`runs/2026-12-23-grade-drc-windows.txt`).
+
 - The slow and fast corners share one set of RC rules, because the kit
   gives one, and the SRAM Liberty is typical only: paths through a
   macro, power and IR drop are estimates.
@@ -196,18 +231,27 @@ It checks the kit derivation, runs `signoff run signoff/rhea_atu.toml
 placement with the floorplan and scan checks and the floorplan
 self-test, equivalence of that netlist to the RTL, `signoff run --early`
 on the placed DEF, and the ECO's bench on its patched sources
-(`signoff run signoff/rhea_atu_eco1.toml --only lock,design,bench`):
-17 min 11 s on 7 threads at the release commit with an empty HOME (run
-12), while other cores ran DRC draws. `make place`, `make route` and `make final` take release 1.0
-further, and `make` builds the hand-off views of both releases with
-their manifests. `make signoff` rebuilds release 1.0 and then the ECO,
-runs the project's checks on both layouts and the whole sign-off of
-both configurations. `make release` does the same under the sign-off
+(`signoff run signoff/rhea_atu_eco1.toml --only lock,design,bench`),
+and for the grade its lock and design check, the check that its
+patched sources equal the ECO's (so the ECO's bench run covers the
+grade's RTL and testbench), and `signoff run --early` on the grade's
+placed DEF: 15 min 22 s from a clean clone with an empty HOME, three jobs of 8
+threads on 15 cores (run 23, at commit 770b7ae, whose build inputs
+equal release 1.2's). `make place`, `make route` and `make final`
+take release 1.0 further, and `make` builds the hand-off views of
+release 1.0, the ECO and the grade with their manifests. `make signoff`
+rebuilds release 1.0, the ECO and the grade, runs the project's checks
+on the three layouts and the whole sign-off of the three
+configurations. `make release` does the same under the sign-off
 command's release bars and runs the protocol models (`make model`,
-needs rumur) with it (59 min 24 s from empty with two jobs of 7 threads, run 11). `make congestion`, `make
-path-classes`, `make eco1-path-classes`, `make eco1-new-paths` and
-`make pin-current` give the routing, timing and supply figures of the
-records, and `make drc-draws` and `make eco1-drc-draws` further DRC
+needs rumur) with it: 2 h 11 min from empty with three jobs of 10
+threads on 15 cores (run 22). The whole, release and DRC sign-off runs
+take a lock in the build folder and run one at a time, because three
+side by side ran the 47 GB machine out of memory (run 18). `make
+congestion`, `make path-classes`, `make eco1-path-classes`, `make
+eco1-new-paths` and `make pin-current` give the routing, timing and
+supply figures of the records, and `make drc-draws`, `make
+eco1-drc-draws` and `make grade-drc-draws` further DRC
 windows. Everything is rebuilt from the committed files into `build/`.
 
 ## Tools
@@ -215,7 +259,8 @@ windows. Everything is rebuilt from the committed files into `build/`.
 Required: the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (with their
 versions and the step each runs), OpenROAD, KLayout with its Python
-module, Verilator, Tcl with tcllib, and rumur for `make model`.
+module, Verilator, Tcl with tcllib, flock (util-linux), and rumur
+for `make model`.
 
 ## Contents
 
