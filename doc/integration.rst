@@ -574,10 +574,10 @@ Supply pins, grid        Unchanged pins. The M5 straps of the east region run at
 Clock and port budgets   clk at 892 ps, port budgets as the interface                \-
                          specification, section 12, gives them. pclk, the APB
                          budget and the shift mode are unchanged.
-SDC views                Same commands with the grade's period and budgets. The     22
+SDC views                Same commands with the grade's period and budgets. The      22
                          reference register of the port delays is chosen anew
                          from the grade's tree.
-Timing model             Same pins and tables. The largest changes are faster       22
+Timing model             Same pins and tables. The largest changes are faster        22
                          output transitions (up to 212 ps at SS on req0_ready),
                          because the grade's port buffers are larger.
 Orientation, keep-out,   As sections 4 and 6.                                        \-

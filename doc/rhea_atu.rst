@@ -753,7 +753,8 @@ Handshake and rst_n assertion bounds       941 ps                  892 ps
 pclk, APB budget, shift mode               10 ns, 4 ns, 10 ns      the same
 Specified macro power, 256x64 and 256x128  2.5, 4.0 mW             2.64, 4.22 mW
 Conflict-free hit latency (limit)          10 cycles               9 cycles
-Uncertainty, OCV, insertion, skew          28 / 8 ps, 5 %, 350 ps, 80 ps, the same
+Uncertainty, OCV                           28 / 8 ps, 5 %          the same
+Insertion, skew                            350 ps, 80 ps           the same
 IR drop, track shares, top layer           3 %, 30 / 12 %, M7      the same
 =========================================  ======================  ======================
 
@@ -823,21 +824,21 @@ at SS) by its loss. The grade's first placement (run 13) replaced that
 estimate with the placed figures, on the placement's parasitic estimate
 with ideal clocks. Both are given below, in ps.
 
-================================================  =========  ====  ========  =======
-Class                                             Run 8      Loss  Estimate  Run 13
-================================================  =========  ====  ========  =======
-Stage 8 window add into the request-table entries +18.6      49    -30       +60.8
-Stage 8 window add into the response register     +25.4      49    -24       +41.3
-Response ready into the response state            +22.1      28    -6        +26.8
-Fill ports into the miss queue                    +21.6      25    -3        +23.9
-Stage 4 into the macro address pins               +58.2      49    +9        +60.6
-Stage 6 tag correction and compare                +88.8      49    +40       +70.7
-Stage 7 way select                                +132.8     49    +84       +130.4
-Stage 5 macro read capture                        +617.7     49    +569      +594.0
-Request inputs into stage 0                       \-         30    \-        +338.4
-Response register to the response outputs         \-         28    \-        +84.8
-Whole design                                      +18.6      49    -30       +23.9
-================================================  =========  ====  ========  =======
+===================================================  =========  ====  ========  =======
+Class                                                Run 8      Loss  Estimate  Run 13
+===================================================  =========  ====  ========  =======
+Stage 8 window add into the request-table entries    +18.6      49    -30       +60.8
+Stage 8 window add into the response register        +25.4      49    -24       +41.3
+Response ready into the response state               +22.1      28    -6        +26.8
+Fill ports into the miss queue                       +21.6      25    -3        +23.9
+Stage 4 into the macro address pins                  +58.2      49    +9        +60.6
+Stage 6 tag correction and compare                   +88.8      49    +40       +70.7
+Stage 7 way select                                   +132.8     49    +84       +130.4
+Stage 5 macro read capture                           +617.7     49    +569      +594.0
+Request inputs into stage 0                          \-         30    \-        +338.4
+Response register to the response outputs            \-         28    \-        +84.8
+Whole design                                         +18.6      49    -30       +23.9
+===================================================  =========  ====  ========  =======
 
 Synthesis at 892 ps sized the stage 8 logic for the shorter period, and
 the placement's repair took SLVT to 15.1 % of cells (13.0 % in release
