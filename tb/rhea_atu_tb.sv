@@ -147,10 +147,13 @@ module rhea_atu_tb;
     end
   end
 
-  // pclk starts off phase to clk, as the two clocks are asynchronous
+  // pclk starts off phase to clk, as the two clocks are asynchronous;
+  // +pclk_phase_ns moves its first edge
   initial begin
+    real phase;
+    if (!$value$plusargs("pclk_phase_ns=%f", phase)) phase = 3.3;
     pclk = 1'b0;
-    #3.3;
+    #(phase);
     forever begin
       #(pclk_period_ns / 2.0);
       pclk = ~pclk;
@@ -160,6 +163,15 @@ module rhea_atu_tb;
   always @(negedge clk) begin
     if (model != null) model.now = model.now + 1;
   end
+
+  // times of the latest rising edges, from which the start-edge test
+  // foresees the clk edge that samples an APB access
+  realtime clk_rose_at [2];
+  realtime pclk_rose_at;
+
+  always @(posedge clk) clk_rose_at = '{clk_rose_at[1], $realtime};
+
+  always @(posedge pclk) pclk_rose_at = $realtime;
 
   // ---------------------------------------------------------------- jobs of the directed runs
   localparam logic [5:0] JOB_MAIN   = 6'd1;
@@ -1074,20 +1086,49 @@ module rhea_atu_tb;
   // A cold key K of bank 0 is asked once on port 0 so that its miss is at
   // stage 7 or at stage 8 when the start of its migration takes effect.
   // Port 1 streams hits on bank 1, and the earliest of them answered in
-  // the new epoch was accepted 3 edges before the start edge. The first
-  // migration gives the lead from the APB setup phase to that edge, and
-  // the others sweep the request over four offsets around it, twice.
+  // the new epoch was accepted 3 edges before the start edge.
+  //
+  // The unit takes the start at the rising edge of pclk that ends the
+  // APB setup phase, and its synchronizer samples the request at the
+  // first rising edge of clk after that edge (a clk edge at the same
+  // instant samples it before it rises). Counted from the setup phase,
+  // the lead to the start edge therefore moves by a clk edge with the
+  // phase of pclk against clk. Each trial foresees that sampling edge
+  // from the times of the latest clk and pclk edges, as the setup phase
+  // begins, and counts the clk edges to it; the lead is taken from that
+  // edge. Each trial aims its request from the lead and the acceptance
+  // offset of the trial before; trial 0 sends no request and gives the
+  // first lead. The trials aim at 7 until it is reached, then at 8. If a
+  // trial misses its aim while the lead moved, each further such miss
+  // moves the aim by +1, -1, +2, -2 and 0 edges in turn, so that a lead
+  // that alternates cannot dodge it. Once both are reached, the trials
+  // aim at 9, 10 and 6 in turn until eight requests were placed. At most
+  // 16 trials run.
   task automatic test_start_edge();
+    localparam int TRIALS_MAX   = 16;
+    localparam int REQUESTS_MIN = 8;
+    localparam int WANTED [2]   = '{7, 8};
+    localparam int AFTER [3]    = '{9, 10, 6};
+    localparam int NUDGE [5]    = '{0, 1, -1, 2, -2};
     key_t           stream_keys [$];
     key_t           key;
     mapping_t       mapping;
     mapping_version version;
     logic [31:0]    status;
     int             lead;
+    int             shift;
+    int             aim;
+    int             target;
+    int             wait_edges;
+    int             missed;
+    int             requests;
+    int             extra;
     int             setup_at;
+    int             falls;
     int             start_edge;
     int             before_start;
     bit             reached [2];
+    string          distances;
 
     // scrubber off, so that bank 0 grants the request at once
     reg_write(REG_CONTROL, 32'h0);
@@ -1097,9 +1138,15 @@ module rhea_atu_tb;
     u_req1.idle_percent = 0;
     u_cpl.valid_percent = 100;
     lead                = 0;
+    shift               = 1;
+    missed              = 0;
+    requests            = 0;
+    extra               = 0;
     reached             = '{1'b0, 1'b0};
+    distances           = "";
     cycles(40);
-    for (int trial = 0; trial < 9; trial++) begin
+    for (int trial = 0; trial < TRIALS_MAX; trial++) begin
+      if (reached[0] && reached[1] && requests >= REQUESTS_MIN) break;
       key     = key_in_set(1'b0, 8'(8'hd0 + trial), 12'h4a5);
       mapping = fresh_mapping();
       migrate_registers(key, mapping);
@@ -1108,14 +1155,35 @@ module rhea_atu_tb;
       model.epoch_from   = model.now;
       model.epoch_accept = '{NEVER, NEVER};
 
-      // start, with the request timed from its setup phase
+      // the distance this trial aims at
+      target = reached[0] ? WANTED[1] : WANTED[0];
+      if (!reached[0] || !reached[1]) aim = target + NUDGE[missed % 5];
+      else                            aim = AFTER[extra++ % 3];
+
+      // start, with the request timed from the clk edge that samples it
       fork
         migrate_start(key, mapping, version, 1'b1);
         begin
+          realtime period;
+          realtime sample_at;
+          realtime rise;
+          bit      high;
           wait (psel && pwrite && paddr == REG_MIGRATE_CONTROL);
-          setup_at = model.now;
+          #0.001;
+          setup_at  = model.now;
+          period    = clk_rose_at[1] - clk_rose_at[0];
+          sample_at = pclk_rose_at + pclk_period_ns;
+          high      = $realtime < clk_rose_at[1] + period / 2.0;
+          rise      = clk_rose_at[1] + period;
+          falls     = high ? 1 : 0;
+          while (rise < sample_at + 0.0001) begin
+            rise += period;
+            falls++;
+          end
+          wait_edges = falls + lead - aim - shift;
+          if (wait_edges < 0) wait_edges = 0;
           if (trial > 0) begin
-            repeat (lead - 11 + (trial - 1) % 4) @(negedge clk);
+            repeat (wait_edges) @(negedge clk);
             send(0, key);
           end
         end
@@ -1125,13 +1193,21 @@ module rhea_atu_tb;
       cycles(20);
       start_edge = model.epoch_accept[1] + 3;
       if (model.epoch_accept[1] == NEVER) model.fail("no hit of the stream was answered in the new epoch");
-      if (trial == 0) lead = start_edge - setup_at;
       if (trial > 0) begin
         before_start = start_edge - u_req0.last_accept;
-        if (before_start == 7) reached[0] = 1'b1;
-        if (before_start == 8) reached[1] = 1'b1;
-        if (model.trace) model.note($sformatf("start edge %0d, request of the held key accepted %0d edges before", start_edge, before_start));
+        requests++;
+        if (!reached[0] || !reached[1]) begin
+          if (before_start == target) missed = 0;
+          else if (start_edge - setup_at - falls != lead) missed++;
+        end
+        if (before_start == WANTED[0]) reached[0] = 1'b1;
+        if (before_start == WANTED[1]) reached[1] = 1'b1;
+        shift     = u_req0.last_accept - setup_at - wait_edges;
+        distances = {distances, $sformatf(" %0d", before_start)};
+        if (model.trace) model.note($sformatf("start edge %0d, request of the held key accepted %0d edges before, aimed at %0d",
+                                              start_edge, before_start, aim));
       end
+      lead = start_edge - setup_at - falls;
 
       // no walk request sent after the start
       if (u_walker.request_seen.exists(int'(key)) && u_walker.request_seen[int'(key)] > start_edge) begin
@@ -1143,6 +1219,7 @@ module rhea_atu_tb;
     end
 
     model.epoch_from = NEVER;
+    model.note($sformatf("start edge: the held key's requests were accepted these edges before it:%s", distances));
     if (!reached[0] || !reached[1]) model.fail("no miss met the start edge at stage 7 and at stage 8");
     u_req1.stream = 1'b0;
     drain();
