@@ -475,10 +475,11 @@ ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floo
 # Every step runs even after another has failed, so that one CI run
 # reports them all. The function run takes longest and goes beside the
 # flow. The grade adds its lock and design, the check that its sources
-# are the ECO's, and its early run on its own placement.
+# are the ECO's, its early run on its own placement, and the start-edge
+# sweep of the migration run with its self-test.
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target kit-check function ci-flow equiv early \
-	    eco1-bench grade-same-sources grade-design grade-early
+	    eco1-bench grade-same-sources grade-design grade-early start-edge-sweep start-edge-selftest
 
 # ------------------------------------------------------------------
 # Protocol models

@@ -26,10 +26,8 @@ GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(RTL_FILES)))
 GRADE_TB_FILES  := $(addprefix $(GRADE_SRC)/tb/,$(notdir $(wildcard tb/*.sv)))
 
 # The block's rules, with the grade's names. The bench and the activity
-# run take the grade's period (design review G4). The locked testbench
-# fails one run at the grade's period (tb/pending), so the grade's
-# release run may end in FAIL, and then only with every failed item
-# listed: the grade is then released unsigned, and the README says so.
+# run take the grade's period (design review G4). The grade's release
+# run must give SIGNOFF PASS under the release bars, as the block's.
 GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     BUILD_DIR=$(GRADE_DIR) \
     DESIGN_JSON=$(GRADE_JSON) \
@@ -43,7 +41,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     SIGNOFF_CONFIG=$(GRADE_CONFIG) \
     ACTIVITY_PLUSARGS="+test=workload +period_ns=0.892" \
     MODEL_BUILD=$(GRADE_DIR)/model \
-    RELEASE_VERDICTS="PASS FAIL"
+    RELEASE_VERDICTS=PASS
 
 ifeq ($(GRADE),1120)
 # ------------------------------------------------------------------
@@ -182,4 +180,78 @@ grade-release: grade-layout eco1-final
 
 grade-drc-draws: grade-src
 	+$(GRADE_MAKE) drc-draws
+
+# ---------------------------------------------------------------- start-edge sweep
+# The migration run of the grade's sources, built as sign-off builds the
+# bench, at six clk periods, at eight pclk phases at 892 and 941 ps, and
+# at two settings where pclk rises on a rising clk edge. Each run must
+# pass with the held key's request placed 7 and 8 edges before the start
+# edge. The same run at 892 and 941 ps on three copies of the RTL, each
+# with a fault planted in the hold that keeps a held key's miss at stage
+# 7 or 8 from walking after the start edge, must fail with a walk request
+# after it (design review G6). The faulty copies live in the build folder
+# only. The self-test feeds the table the fault runs as sweep runs and
+# the sweep runs as fault runs, and must see all eight fail.
+.PHONY: start-edge-sweep start-edge-selftest
+
+SWEEP_DIR         := $(GRADE_DIR)/sweep
+SWEEP_PERIODS     := 0.850 0.880 0.892 0.900 0.920 0.941
+SWEEP_PHASES      := 0 1.25 2.5 3.75 5 6.25 7.5 8.75
+SWEEP_CASES       := $(SWEEP_PERIODS:%=%_3.3) $(foreach period,0.892 0.941,$(SWEEP_PHASES:%=$(period)_%)) \
+                     0.850_0.525 1.000_0.5
+SWEEP_FAULTS      := hold_dropped hold_late mark_dropped
+SWEEP_FAULT_CASES := 0.892_3.3 0.941_3.3
+SWEEP_WALL_S      ?= 120
+SWEEP_LOGS        := $(SWEEP_CASES:%=$(SWEEP_DIR)/good/%.log)
+SWEEP_FAULT_LOGS  := $(foreach fault,$(SWEEP_FAULTS),$(SWEEP_FAULT_CASES:%=$(SWEEP_DIR)/$(fault)/%.log))
+sweep_empty       :=
+sweep_list         = $(subst $(sweep_empty) $(sweep_empty),$(comma_char),$(strip $(1)))
+comma_char        := ,
+
+start-edge-sweep: $(SWEEP_DIR)/start_edge.txt
+start-edge-selftest: $(SWEEP_DIR)/selftest.txt
+
+$(STAMP_DIR)/sweep: $(GRADE_SRC)/applied.txt $(GRADE_JSON) model/rhea_atu_model_pkg.sv $(wildcard sram/*.sv) \
+                    checks/start_edge_sweep.py checks/gate_cells.py tools/sweep.mk FORCE
+	$(call refresh_stamp,$(SIM_VERSION))
+
+$(SWEEP_DIR)/good/files.f: $(STAMP_DIR)/sweep
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) checks/gate_cells.py $(SWEEP_DIR)/cells $(GRADE_RTL_FILES) > $(SWEEP_DIR)/cells.log \
+	    || { cat $(SWEEP_DIR)/cells.log; exit 1; }
+	python3 checks/start_edge_sweep.py files $(GRADE_JSON) $(GRADE_SRC)/rtl $(SWEEP_DIR)/cells/cells.f $@
+
+$(SWEEP_FAULTS:%=$(SWEEP_DIR)/%/files.f): $(SWEEP_DIR)/%/files.f: $(SWEEP_DIR)/good/files.f
+	python3 checks/start_edge_sweep.py fault $* $(GRADE_SRC)/rtl $(SWEEP_DIR)/$*/rtl
+	python3 checks/start_edge_sweep.py files $(GRADE_JSON) $(SWEEP_DIR)/$*/rtl $(SWEEP_DIR)/cells/cells.f $@
+
+$(SWEEP_DIR)/%/obj/Vrhea_atu_tb: $(SWEEP_DIR)/%/files.f
+	$(call sweep_build,$<,$(SWEEP_DIR)/$*/obj,$(SWEEP_DIR)/$*/build.log)
+
+# One run: CASE is PERIOD_PHASE in ns. The run's own verdict is read
+# from its log, so a failing run does not stop make here.
+define sweep_variant
+$(SWEEP_DIR)/$(1)/%.log: $(SWEEP_DIR)/$(1)/obj/Vrhea_atu_tb
+	$$(PIN) timeout $$(SWEEP_WALL_S) $$< +test=migration +period_ns=$$(word 1,$$(subst _, ,$$*)) \
+	    +pclk_phase_ns=$$(word 2,$$(subst _, ,$$*)) > $$@.part 2>&1; echo "bench exit $$$$?" >> $$@.part
+	@mv $$@.part $$@
+endef
+$(foreach variant,good $(SWEEP_FAULTS),$(eval $(call sweep_variant,$(variant))))
+
+$(SWEEP_DIR)/start_edge.txt: $(SWEEP_LOGS) $(SWEEP_FAULT_LOGS) checks/start_edge_sweep.py
+	python3 checks/start_edge_sweep.py table $(SWEEP_DIR)/good $(call sweep_list,$(SWEEP_CASES)) $(SWEEP_DIR) \
+	    $(call sweep_list,$(SWEEP_FAULT_CASES)) $@.new > $(SWEEP_DIR)/table.log || { cat $(SWEEP_DIR)/table.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(SWEEP_DIR)/selftest.txt: $(SWEEP_DIR)/start_edge.txt
+	rm -rf $(SWEEP_DIR)/swapped && mkdir -p $(SWEEP_DIR)/swapped
+	for fault in $(SWEEP_FAULTS); do ln -s ../good $(SWEEP_DIR)/swapped/$$fault; done
+	python3 checks/start_edge_sweep.py table $(SWEEP_DIR)/hold_dropped $(call sweep_list,$(SWEEP_FAULT_CASES)) \
+	    $(SWEEP_DIR)/swapped $(call sweep_list,$(SWEEP_FAULT_CASES)) $@.report > $@.log; \
+	status=$$?; last=$$(tail -1 $@.report); \
+	if [ $$status -eq 1 ] && [ "$$last" = "start-edge sweep: FAIL, 8 runs, 8 failures" ]; then \
+	    echo "start-edge self-test: PASS, the swapped runs give: $$last" > $@; \
+	else echo "start-edge self-test: FAIL, exit $$status, $$last"; exit 1; fi
+	@cat $@
 endif
