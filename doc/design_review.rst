@@ -420,12 +420,19 @@ and grade databases.
        first trial drifts over the APB crossing. It fails at 0.900 ns
        too and passes at 0.850, 0.880, 0.920 and 0.941 ns.
      - serious
-     - The testbench is locked and may not change in this job. The run
-       is listed in tb/pending with its figures. The grade's RTL is
-       the 1.1 RTL unchanged, whose bench passes the run at 941 ps.
-     - tb/pending; the ECO's bench (same RTL and testbench sources);
-       the grade's release run 22 fails the run and the four items that
-       need it, all listed.
+     - Release 1.2 listed the run and the four items that need it and
+       held the grade unsigned. For release 1.2.1 the testbench's
+       start-edge test times each trial from the clk edge that samples
+       the APB start, foreseen from the bench's own clock edges, and
+       aims at 7, then 8 (testbench README, section 5.1); the pclk phase
+       became the bench setting +pclk_phase_ns. The pending rows are
+       gone.
+     - make start-edge-sweep and its self-test, in make test: the run
+       reaches 7 and 8 and passes at six periods from 850 to 941 ps, at
+       eight pclk phases at 892 and 941 ps and with pclk on a clk edge,
+       and three faults planted in the hold of a miss at stage 7 or 8
+       fail it at 892 and 941 ps (run 24); the grade's release run 26
+       passes the bench, coverage, mutants and both gate runs.
    * - G7
      - The pin placer put 554 of the grade's 583 signal pins elsewhere
        than in 1.1, because it places by wire length on the grade's

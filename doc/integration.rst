@@ -556,8 +556,11 @@ RTL is that of release 1.1 with no change, so the register map, the
 reset sequence, the modes and the cycle behaviour at every port are
 those of release 1.1, and sections 2 to 7 hold for it unless this
 section says otherwise. Its figures come from run 22, the release run
-of release 1.2 on a clean checkout at commit 511a4d4, and its views
-lie under build/g1120/views. The view comparison is
+of release 1.2 on a clean checkout at commit 511a4d4; run 26, the
+release run of release 1.2.1 at commit 6e7fba7, rebuilt the same
+layout (sha256 of the final DEF) and gave the same sign-off figures
+where they were compared (slacks, IR, power, clock latency and skews).
+Its views lie under build/g1120/views. The view comparison is
 ``eco/eco1_view_diff.py`` on the views of release 1.1 and of the grade,
 both from run 22.
 
@@ -686,12 +689,12 @@ specification, section 12, exactly.
 9.6 State of the grade
 ----------------------
 
-The grade is not signed off. Its release run gave every check of
-sign-off a pass apart from those that need the locked testbench of
-release 1.1 to pass at 892 ps: the testbench's migration run fails at
-that period (block specification, section 12; design review G6), and
-with it the coverage, the mutants and that run on both gate netlists.
-These are listed in the testbench's pending list, and the same RTL
-passes them at 941 ps in release 1.1. Its views are built from its
-routed database as for release 1.1 (section 8.1), under
-build/g1120/views, with their manifest.
+The grade is signed off in release 1.2.1. Release 1.2 (run 22) left it
+unsigned, because the start-edge test of the testbench's migration run
+never placed a request at stage 7 at 892 ps (design review G6). With
+that test mended, the release run of release 1.2.1 (run 26) gave
+SIGNOFF PASS under the release bars with nothing listed, on the layout
+of run 22 unchanged byte for byte, so every figure of this section
+holds for release 1.2.1. Its views are built from its signed-off
+database as for release 1.1 (section 8.1), under build/g1120/views,
+with their manifest.

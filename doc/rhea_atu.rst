@@ -883,7 +883,13 @@ called for each fix are runs 13 to 15 of the run table.
 
 The release run of release 1.2 (run 22) passed every check of the
 grade's sign-off under the release bars but the migration run of the
-locked testbench at 892 ps and the coverage, mutant and gate runs that
-need it, which are listed in the testbench's pending list. Its worst
-setup at SS is +11.6 ps and its worst hold at FF +12.0 ps, at sign-off.
-The grade is therefore released with its views but is not signed off.
+release 1.1 testbench at 892 ps, whose start-edge test never placed the
+held key's request at stage 7 there, and the coverage, mutant and gate
+runs that need it; release 1.2 held the grade unsigned. For release
+1.2.1 the start-edge test times each trial from the clk edge that
+samples the APB start (testbench README, section 5.1), and reaches
+stages 7 and 8 at every clk period and pclk phase of its sweep. The
+release run of release 1.2.1 (run 26) signed the grade off under the
+release bars on the layout of run 22, unchanged byte for byte. Its
+worst setup at SS is +11.6 ps and its worst hold at FF +12.0 ps, at
+sign-off.

@@ -40,6 +40,10 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 21     44d5980  grade DRC draws  \-        \-        \-         \-        0      15,180
 22     511a4d4  make release     +11.6     0         +12.0      35        0      15,180
 23     770b7ae  CI (make test)   \-        \-        \-         \-        \-     15,180
+24     6e7fba7  start-edge runs  \-        \-        \-         \-        \-     \-
+25     6e7fba7  bench by hand    \-        \-        \-         \-        \-     \-
+26     6e7fba7  make release     +11.6     0         +12.0      35        0      15,180
+27     6e7fba7  CI (make test)   \-        \-        \-         \-        \-     15,180
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -99,3 +103,14 @@ kernel's log showed that the machine had run out of memory with three
 sign-off runs side by side. Run 22 is release 1.2: rhea_atu and
 rhea_atu_eco1 signed off under the release bars, and the grade with
 every failed item listed (README).
+
+Runs 24 to 27 are recorded in ``2026-12-24-release-1.2.1.rst``. Run 24
+is ``make start-edge-sweep start-edge-selftest``: the mended migration
+run at six clk periods, at eight more pclk phases at 892 and at 941 ps
+and at two settings with pclk rising on a clk edge (24 runs), and three
+planted faults. Run 25 repeated its periods and four phases at 892 and
+941 ps with sign-off's own bench build, by hand. Run 26 is release
+1.2.1, ``make release`` on a clean clone of 6e7fba7, with all three
+configurations signed off under the release bars and the three
+layouts equal to run 22's; its figures are the grade's. Run 27 is
+``.ci/run`` after it.

@@ -11,30 +11,34 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
-**Release 1.2** is tag `rhea_atu-1.2`, the commit that records run 22:
-`make release` on a clean checkout of commit 511a4d4, whose build
-inputs the tagged commit keeps unchanged (it adds records and
-documents only). It holds two grades of the block:
+**Release 1.2.1** is tag `rhea_atu-1.2.1`, the commit that records run
+26: `make release` on a clean checkout of commit 6e7fba7, whose build
+inputs the tagged commit keeps unchanged (it adds records and documents
+only). It holds two grades of the block, both signed off:
 
-- `rhea_atu`, release 1.1 below, at 1.0625 GHz. Run 22 rebuilt release
-  1.0 and then ECO 1 from an empty build folder, byte for byte in the
-  final DEF of 1.0 (the sha256 that run 8 recorded), and gave SIGNOFF
-  PASS under the release bars for `signoff/rhea_atu.toml` and
-  `signoff/rhea_atu_eco1.toml`.
+- `rhea_atu`, release 1.1 below, at 1.0625 GHz. Run 26 rebuilt release
+  1.0 and then ECO 1 from an empty build folder, with final DEFs equal
+  to run 22's (sha256), and signed both off again with the mended
+  testbench: SIGNOFF PASS under the release bars for
+  `signoff/rhea_atu.toml` and `signoff/rhea_atu_eco1.toml`.
 - `rhea_atu_1120`, the 1.12 GHz grade (892 ps, block specification
   section 12, `grade/`), built afresh from the 1.1 RTL with no RTL
   change, on the 1.1 outline, pins, pin order and grid plan, with a LEF
-  view identical to that of 1.1. **The grade is not signed off.** Its
-  release run gave SIGNOFF FAIL with every failed item listed in
-  `tb/pending`: the locked 1.1 testbench fails its migration run at
-  892 ps (a sweep calibration of the testbench; the same run passes at
-  941 ps on the same RTL), which also fails that run on both gate
-  netlists and stops the coverage and mutant runs. Every other check
-  of sign-off passed under the release bars (26 checks). Its views and
-  manifest are built from its routed database as for 1.1, and the
-  integration notes give them in section 9.
+  view identical to that of 1.1. **The grade is signed off**: SIGNOFF
+  PASS under the release bars with nothing listed, on a layout equal to
+  run 22's (sha256 of the final DEF). Release 1.2 had left it unsigned,
+  because the testbench's start-edge test never placed a request at
+  stage 7 at 892 ps (design review G6); the test now times each trial
+  from the clk edge that samples the APB start, and `make
+  start-edge-sweep` shows it at six clk periods and eight more pclk
+  phases at 892 and at 941 ps, with three planted faults caught (run 24, testbench README
+  section 5.1). Its views and manifest are built from its signed-off
+  database, and the integration notes give them in section 9.
 
-| Grade target (run 22) | Limit | rhea_atu_1120 |
+Release 1.2 (tag `rhea_atu-1.2`, run 22) held the same three layouts
+with the grade unsigned.
+
+| Grade target (run 26) | Limit | rhea_atu_1120 |
 |---|---|---|
 | Setup WNS func, SS / TT / FF | >= 0 | +11.6 / +122.9 / +180.0 ps (project extraction: +3.8 ps at SS) |
 | Hold WNS func, SS / TT / FF | >= 0 (plan 10 ps at FF) | +23.4 / +17.2 / +12.0 ps (project extraction: +12.0 ps at FF) |
@@ -50,13 +54,20 @@ documents only). It holds two grades of the block:
 | SLVT share (own check) | <= 28 % | 16.7 % |
 | Frozen ports, pins, pin order, outline vs 1.1 | unchanged | unchanged; LEF view identical to 1.1 |
 | DRC, LVS, routing, electrical | clean | clean (deck on 64 of 320 windows; ten draws more, 210 in all) |
-| Bench, coverage, mutants, gatesim | pass | migration run fails at 892 ps, on the RTL and both gate netlists; coverage and mutants stop on it (all listed in `tb/pending`) |
+| Bench, gatesim | pass | 12 runs pass at 892 ps, the migration run on the RTL and on both gate netlists included |
+| Lines / branches covered | >= 90 % | 96.8 / 96.2 % |
+| Mutants, all / control | >= 85 / 70 % | 29 of 30 / 19 of 20 |
+| Start-edge sweep (own check, run 24) | 7 and 8 reached | 24 runs: 6 periods, 8 more pclk phases at 892 and at 941 ps, 2 with pclk on a clk edge; 3 planted faults caught at 892 and 941 ps |
 
 ![Routed layout of the 1.12 GHz grade](doc/images/rhea_atu_1120_layout.png)
 
-The grade's records are `runs/2026-12-23-grade-first-placement.rst`,
-`runs/2026-12-23-grade-route.rst` and `runs/2026-12-23-release-1.2.rst`
-(runs 13 to 23), its plan and fixes section 12 of the block
+Run 26 gave the grade's figures of run 22 again on the same layout
+(setup and hold slacks, IR, power, clock latency, skew and port skew,
+and the bench figures, read from its report). The ten DRC draws of run
+21 were made on this same layout (sha256 of the final DEF). The grade's records are
+`runs/2026-12-23-grade-first-placement.rst`,
+`runs/2026-12-23-grade-route.rst`, `runs/2026-12-23-release-1.2.rst`
+and `runs/2026-12-24-release-1.2.1.rst` (runs 13 to 27), its plan and fixes section 12 of the block
 specification, its review rows G1 to G14 in `doc/design_review.rst`,
 and its integration notes section 9 of `doc/integration.rst`.
 
@@ -164,12 +175,14 @@ hold its changes.
 
 ## Open
 
-- The 1.12 GHz grade is not signed off: the locked 1.1 testbench's
-  migration run fails at 892 ps ("no miss met the start edge at stage 7
-  and at stage 8"), and with it that run on both gate netlists, the
-  coverage run and the mutant run (four rows in `tb/pending`, design
-  review G6). The testbench may not change in this job; it passes at
-  850, 880, 920 and 941 ps and fails at 892 and 900 ps on the same RTL.
+- The start-edge sweep of `make test` builds the bench with Verilator
+  through the simulator, not as sign-off builds it; the two builds
+  placed some of the old test's requests an edge apart, for a cause not
+  traced. Run 25 repeated the sweep's periods and four phases at 892
+  and 941 ps in sign-off's own build, by hand, with the same distances.
+  The start-edge test assumes that the unit takes a start at the pclk
+  edge that ends the APB setup phase; should that change, the run fails
+  for want of stage 7 or 8 (testbench README, section 7).
 - The grade's static IR estimate at placement (2.54 % on VDD) misses
   the plan's gate of 2.5 %; the trials that met it overflowed the
   routing (run 13). Sign-off's routed figure is 1.94 % against 3 %.
@@ -234,18 +247,20 @@ on the placed DEF, and the ECO's bench on its patched sources
 (`signoff run signoff/rhea_atu_eco1.toml --only lock,design,bench`),
 and for the grade its lock and design check, the check that its
 patched sources equal the ECO's (so the ECO's bench run covers the
-grade's RTL and testbench), and `signoff run --early` on the grade's
-placed DEF: 15 min 22 s from a clean clone with an empty HOME, three jobs of 8
-threads on 15 cores (run 23, at commit 770b7ae, whose build inputs
-equal release 1.2's). `make place`, `make route` and `make final`
+grade's RTL and testbench), `signoff run --early` on the grade's
+placed DEF, and the start-edge sweep of the migration run with its
+self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
+testbench README section 5.1): 20 min 41 s from a clean clone with an empty HOME, three jobs of four
+threads on five cores beside a release run (run 27, at commit 6e7fba7,
+whose build inputs equal release 1.2.1's). `make place`, `make route` and `make final`
 take release 1.0 further, and `make` builds the hand-off views of
 release 1.0, the ECO and the grade with their manifests. `make signoff`
 rebuilds release 1.0, the ECO and the grade, runs the project's checks
 on the three layouts and the whole sign-off of the three
 configurations. `make release` does the same under the sign-off
 command's release bars and runs the protocol models (`make model`,
-needs rumur) with it: 2 h 11 min from empty with three jobs of 10
-threads on 15 cores (run 22). The whole, release and DRC sign-off runs
+needs rumur) with it: 1 h 44 min from empty with three jobs of 10
+threads on 15 cores (run 26). The whole, release and DRC sign-off runs
 take a lock in the build folder and run one at a time, because three
 side by side ran the 47 GB machine out of memory (run 18). `make
 congestion`, `make path-classes`, `make eco1-path-classes`, `make
@@ -274,5 +289,5 @@ for `make model`.
 | `kit/`, `tests/kit/` | seven-layer kit derivation and its check |
 | `flow/`, `checks/` | layout stages and the project's own checks |
 | `tools/` | tool command lines, synthesis script, hooks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration, locked limits |
 | `runs/` | run table and run records |
