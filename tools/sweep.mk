@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 # $(call sweep_build,FILE_LIST,OBJ_DIR,LOG) builds the testbench with
-# Verilator through Poppy, as sign-off runs it, into OBJ_DIR/Vrhea_atu_tb.
+# Verilator through Poppy into OBJ_DIR/Vrhea_atu_tb. Sign-off builds its
+# own bench with Verilator too, under options and cell models of its own.
 # The plusargs of each run set the clk period and the pclk phase.
 define sweep_build
 rm -rf $(2) && mkdir -p $(2)
