@@ -182,9 +182,10 @@ grade-drc-draws: grade-src
 	+$(GRADE_MAKE) drc-draws
 
 # ---------------------------------------------------------------- start-edge sweep
-# The migration run of the grade's sources, built as sign-off builds the
-# bench, at six clk periods, at eight pclk phases at 892 and 941 ps, and
-# at two settings where pclk rises on a rising clk edge. Each run must
+# The migration run of the grade's sources, its bench built with
+# Verilator (tools/sweep.mk), at six clk periods, at eight pclk phases at
+# 892 and 941 ps, and at two settings where pclk rises on a rising clk
+# edge. Each run must
 # pass with the held key's request placed 7 and 8 edges before the start
 # edge. The same run at 892 and 941 ps on three copies of the RTL, each
 # with a fault planted in the hold that keeps a held key's miss at stage
