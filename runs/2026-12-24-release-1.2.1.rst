@@ -17,7 +17,7 @@ the start-edge sweep of the migration run became part of ``make test``
 (commits 94f946b and 6e7fba7), and the grade's four rows left the
 testbench's pending list. Run 24 is the sweep, run 25 the same runs in
 sign-off's own bench build, run 26 ``make release`` on a clean clone of
-commit 6e7fba7 from an empty build folder, and run 27 ``.ci/run``.
+commit 6e7fba7 from an empty build folder, and run 27 ``.ci/run`` (twice).
 
 Run 26 gave SIGNOFF PASS under the release bars at all three levels,
 ``rhea_atu``, ``rhea_atu_eco1`` and ``rhea_atu_1120``, with nothing
@@ -194,7 +194,8 @@ digits, and its build folder is gone):
    7c1c5953e5e1749127ed6efb0345d688d835715efb168e53381d3b54eda67852  g1120/flow/final.v
 
 The release commit is tag ``rhea_atu-1.2.1``; the commits after
-6e7fba7 change records and documents only.
+6e7fba7 change records, documents and comments in the start-edge
+sweep's make files (``tools/sweep.mk``, ``grade/grade.mk``) only.
 
 7 Run 27: CI
 ============
@@ -205,4 +206,9 @@ to 14, beside run 26's first hour and run 25: it passed in 20 min 41 s.
 Its log shows the start-edge sweep and its self-test as in run 24
 (``start-edge sweep: PASS, 30 runs, 0 failures``), and every partial
 sign-off run of the test ended PARTIAL with nothing failed.
+
+Then ``.ci/run`` on a clean clone of commit 9b066cf (the records of
+run 26 and the corrected comments of the sweep's make files), with an
+empty HOME and three jobs of eight threads on 15 cores, the machine
+otherwise idle: it passed in 13 min 16 s, with the same lines.
 

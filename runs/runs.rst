@@ -43,7 +43,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 24     6e7fba7  start-edge runs  \-        \-        \-         \-        \-     \-
 25     6e7fba7  bench by hand    \-        \-        \-         \-        \-     \-
 26     6e7fba7  make release     +11.6     0         +12.0      35        0      15,180
-27     6e7fba7  CI (make test)   \-        \-        \-         \-        \-     15,180
+27     9b066cf  CI (make test)   \-        \-        \-         \-        \-     15,180
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -113,4 +113,5 @@ planted faults. Run 25 repeated its periods and four phases at 892 and
 1.2.1, ``make release`` on a clean clone of 6e7fba7, with all three
 configurations signed off under the release bars and the three
 layouts equal to run 22's; its figures are the grade's. Run 27 is
-``.ci/run`` after it.
+``.ci/run`` beside it at 6e7fba7 (20 min 41 s) and on an idle machine at
+9b066cf (13 min 16 s).

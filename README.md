@@ -13,8 +13,8 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 **Release 1.2.1** is tag `rhea_atu-1.2.1`, the commit that records run
 26: `make release` on a clean checkout of commit 6e7fba7, whose build
-inputs the tagged commit keeps unchanged (it adds records and documents
-only). It holds two grades of the block, both signed off:
+inputs the tagged commit keeps unchanged (it adds records, documents
+and comments in the start-edge sweep's make files only). It holds two grades of the block, both signed off:
 
 - `rhea_atu`, release 1.1 below, at 1.0625 GHz. Run 26 rebuilt release
   1.0 and then ECO 1 from an empty build folder, with final DEFs equal
@@ -250,9 +250,11 @@ patched sources equal the ECO's (so the ECO's bench run covers the
 grade's RTL and testbench), `signoff run --early` on the grade's
 placed DEF, and the start-edge sweep of the migration run with its
 self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
-testbench README section 5.1): 20 min 41 s from a clean clone with an empty HOME, three jobs of four
-threads on five cores beside a release run (run 27, at commit 6e7fba7,
-whose build inputs equal release 1.2.1's). `make place`, `make route` and `make final`
+testbench README section 5.1): 13 min 16 s from a clean clone with an
+empty HOME, three jobs of 8 threads on 15 cores, the machine otherwise
+idle (run 27, at commit 9b066cf, whose build inputs equal release
+1.2.1's but for comments in the sweep's make files), and 20 min 41 s
+with four threads on five cores beside a release run. `make place`, `make route` and `make final`
 take release 1.0 further, and `make` builds the hand-off views of
 release 1.0, the ECO and the grade with their manifests. `make signoff`
 rebuilds release 1.0, the ECO and the grade, runs the project's checks
