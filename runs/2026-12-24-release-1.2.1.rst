@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =====================================================
-Runs 24 to 27: the start-edge sweep and release 1.2.1
+Runs 24 to 28: the start-edge sweep and release 1.2.1
 =====================================================
 
 1 Summary
@@ -212,3 +212,23 @@ run 26 and the corrected comments of the sweep's make files), with an
 empty HOME and three jobs of eight threads on 15 cores, the machine
 otherwise idle: it passed in 13 min 16 s, with the same lines.
 
+
+8 Run 28: the grade's figures recorded
+======================================
+
+The grade's rows of ``runs/signoff.csv``, which the sign-off record
+check compares each run with, were those of run 15, made before the
+port-buffer fix; runs 20, 22 and 26 lay within the check's 2 %. ``signoff
+run signoff/rhea_atu_1120.toml --record`` in run 26's build (commit
+6e7fba7, the same layout) wrote the figures of that layout into the
+file, which the sign-off command generates and the project commits:
+
+.. code-block:: text
+
+   SIGNOFF PASS rhea_atu_1120: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Five rows changed (cell area 9207.94 to 9145.76 um2, hold slack 13.2 to
+12.0 ps, power 80.96 to 81.14 mW, setup slack 16.6 to 11.6 ps, wire
+length 558,570 to 556,901 um); the block's and the ECO's rows did not.
+The run took 36 min.

@@ -18,19 +18,19 @@ rhea_atu,wire_length_um,571806
 rhea_atu_1120,bench_hit_latency_cycles,9
 rhea_atu_1120,bench_miss_rate,0.0267
 rhea_atu_1120,bench_translations_per_cycle,1.759
-rhea_atu_1120,cell_area_um2,9207.94
+rhea_atu_1120,cell_area_um2,9145.76
 rhea_atu_1120,core_area_um2,29827
 rhea_atu_1120,die_area_um2,30581
 rhea_atu_1120,excepted_endpoints,486
 rhea_atu_1120,exceptions,16
-rhea_atu_1120,hold_slack_ns,0.013158
+rhea_atu_1120,hold_slack_ns,0.01198
 rhea_atu_1120,max_delays_ns,10.892
 rhea_atu_1120,period_ns,0.892
-rhea_atu_1120,power_mw,80.962
-rhea_atu_1120,setup_slack_ns,0.01662
+rhea_atu_1120,power_mw,81.1399
+rhea_atu_1120,setup_slack_ns,0.011595
 rhea_atu_1120,synth_cells,44005
 rhea_atu_1120,timed_endpoints,43430
-rhea_atu_1120,wire_length_um,558570
+rhea_atu_1120,wire_length_um,556901
 rhea_atu_eco1,bench_hit_latency_cycles,9
 rhea_atu_eco1,bench_miss_rate,0.0245
 rhea_atu_eco1,bench_translations_per_cycle,1.765

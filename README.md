@@ -67,7 +67,7 @@ and the bench figures, read from its report). The ten DRC draws of run
 21 were made on this same layout (sha256 of the final DEF). The grade's records are
 `runs/2026-12-23-grade-first-placement.rst`,
 `runs/2026-12-23-grade-route.rst`, `runs/2026-12-23-release-1.2.rst`
-and `runs/2026-12-24-release-1.2.1.rst` (runs 13 to 27), its plan and fixes section 12 of the block
+and `runs/2026-12-24-release-1.2.1.rst` (runs 13 to 28), its plan and fixes section 12 of the block
 specification, its review rows G1 to G14 in `doc/design_review.rst`,
 and its integration notes section 9 of `doc/integration.rst`.
 
@@ -190,10 +190,6 @@ hold its changes.
   overflowing gcell edges against the derated capacity (plan 0), none
   short of real tracks, and ended with no DRC marker; nineteen trials
   moved the residue by 15 to 80 edges without reaching zero (run 14).
-- The grade's rows in `runs/signoff.csv` are those of run 15 (commit
-  cebe7df, before the port-buffer fix); run 22's figures lie within the
-  record check's 2 % (18 of 18 items passed), and no run with
-  `--record` was made after the fix.
 - On the grade's layout the release run's DRC sample and ten draws
   checked 210 of the 320 windows, all clean; 110 were not checked
   (`runs/2026-12-23-grade-drc-windows.txt`).
