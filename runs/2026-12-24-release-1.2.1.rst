@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =====================================================
-Runs 24 to 28: the start-edge sweep and release 1.2.1
+Runs 24 to 29: the start-edge sweep and release 1.2.1
 =====================================================
 
 1 Summary
@@ -232,3 +232,14 @@ Five rows changed (cell area 9207.94 to 9145.76 um2, hold slack 13.2 to
 12.0 ps, power 80.96 to 81.14 mW, setup slack 16.6 to 11.6 ps, wire
 length 558,570 to 556,901 um); the block's and the ECO's rows did not.
 The run took 36 min.
+
+9 Run 29: more DRC draws on the grade
+=====================================
+
+``make grade-drc-draws DRC_SEEDS="1 2 ... 20"`` in run 26's build
+(commit 6e7fba7, the layout of runs 22 and 26), one sign-off DRC run at
+a time, 4 to 5 min each: all twenty draws passed with no judged marker.
+With the release run's sample they cover 234 of the die's 320 windows
+(``2026-12-24-grade-drc-windows.txt``, made by the same target), against
+210 after run 21's ten draws. The 86 windows left were drawn by none of
+the twenty-one runs.

@@ -45,6 +45,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 26     6e7fba7  make release     +11.6     0         +12.0      35        0      15,180
 27     9b066cf  CI (make test)   \-        \-        \-         \-        \-     15,180
 28     6e7fba7  grade --record   +11.6     0         +12.0      \-        0      15,180
+29     6e7fba7  grade DRC draws  \-        \-        \-         \-        0      15,180
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -105,7 +106,7 @@ sign-off runs side by side. Run 22 is release 1.2: rhea_atu and
 rhea_atu_eco1 signed off under the release bars, and the grade with
 every failed item listed (README).
 
-Runs 24 to 28 are recorded in ``2026-12-24-release-1.2.1.rst``. Run 24
+Runs 24 to 29 are recorded in ``2026-12-24-release-1.2.1.rst``. Run 24
 is ``make start-edge-sweep start-edge-selftest``: the mended migration
 run at six clk periods, at eight more pclk phases at 892 and at 941 ps
 and at two settings with pclk rising on a clk edge (24 runs), and three
@@ -117,4 +118,4 @@ layouts equal to run 22's; its figures are the grade's. Run 27 is
 ``.ci/run`` beside it at 6e7fba7 (20 min 41 s) and on an idle machine at
 9b066cf (13 min 16 s). Run 28 is a whole sign-off run of the grade
 with ``--record`` on run 26's layout, which wrote the grade's rows of
-``signoff.csv``.
+``signoff.csv``, and run 29 twenty seeded DRC draws on the same layout.

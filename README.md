@@ -53,7 +53,7 @@ with the grade unsigned.
 | Global-route overflow at detailed routing | plan 0 | 35 edges, none short of real tracks |
 | SLVT share (own check) | <= 28 % | 16.7 % |
 | Frozen ports, pins, pin order, outline vs 1.1 | unchanged | unchanged; LEF view identical to 1.1 |
-| DRC, LVS, routing, electrical | clean | clean (deck on 64 of 320 windows; ten draws more, 210 in all) |
+| DRC, LVS, routing, electrical | clean | clean (deck on 64 of 320 windows; twenty draws more, 234 in all, run 29) |
 | Bench, gatesim | pass | 12 runs pass at 892 ps, the migration run on the RTL and on both gate netlists included |
 | Lines / branches covered | >= 90 % | 96.8 / 96.2 % |
 | Mutants, all / control | >= 85 / 70 % | 29 of 30 / 19 of 20 |
@@ -63,11 +63,11 @@ with the grade unsigned.
 
 Run 26 gave the grade's figures of run 22 again on the same layout
 (setup and hold slacks, IR, power, clock latency, skew and port skew,
-and the bench figures, read from its report). The ten DRC draws of run
-21 were made on this same layout (sha256 of the final DEF). The grade's records are
+and the bench figures, read from its report). The twenty DRC draws of run
+29 were made on this same layout (sha256 of the final DEF). The grade's records are
 `runs/2026-12-23-grade-first-placement.rst`,
 `runs/2026-12-23-grade-route.rst`, `runs/2026-12-23-release-1.2.rst`
-and `runs/2026-12-24-release-1.2.1.rst` (runs 13 to 28), its plan and fixes section 12 of the block
+and `runs/2026-12-24-release-1.2.1.rst` (runs 13 to 29), its plan and fixes section 12 of the block
 specification, its review rows G1 to G14 in `doc/design_review.rst`,
 and its integration notes section 9 of `doc/integration.rst`.
 
@@ -190,9 +190,9 @@ hold its changes.
   overflowing gcell edges against the derated capacity (plan 0), none
   short of real tracks, and ended with no DRC marker; nineteen trials
   moved the residue by 15 to 80 edges without reaching zero (run 14).
-- On the grade's layout the release run's DRC sample and ten draws
-  checked 210 of the 320 windows, all clean; 110 were not checked
-  (`runs/2026-12-23-grade-drc-windows.txt`).
+- On the grade's layout the release run's DRC sample and twenty draws
+  checked 234 of the 320 windows, all clean; 86 were not checked
+  (`runs/2026-12-24-grade-drc-windows.txt`, run 29).
 
 - The slow and fast corners share one set of RC rules, because the kit
   gives one, and the SRAM Liberty is typical only: paths through a
