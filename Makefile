@@ -42,6 +42,9 @@ KIT_SOURCES     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/
                    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 NETLIST         := $(SYNTH_DIR)/rhea_atu.v
 PLACED_CI       := $(FLOW_DIR)/3_global_place
+# Global placement starts from the scan swap; the spare-cell base starts
+# it from its reserve (spare/spare.mk).
+PLACE_FROM       = $(FLOW_DIR)/2_scan_swap.odb
 
 OPENROAD        ?= openroad
 SIGNOFF         ?= signoff
@@ -55,9 +58,9 @@ SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version)
 # parallel.
 SIGNOFF_ONE_AT_A_TIME := flock build/.signoff.lock
 
-export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS
+export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS PLACE_FROM
 
-all: views eco1 grade
+all: views eco1 grade spare
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -166,7 +169,7 @@ $(STAMP_DIR)/scan_swap: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_
 $(FLOW_DIR)/2_scan_swap.odb: $(STAMP_DIR)/scan_swap
 	$(call layout_step,flow/scan_swap.tcl,2_scan_swap)
 
-$(STAMP_DIR)/global_place: $(FLOW_DIR)/2_scan_swap.odb flow/global_place.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMP_DIR)/global_place: $(PLACE_FROM) flow/global_place.tcl $(LAYOUT_INPUTS) FORCE
 	$(call refresh_stamp,$(LAYOUT_VERSION))
 
 $(PLACED_CI).odb $(PLACED_CI).def $(PLACED_CI).v &: $(STAMP_DIR)/global_place
@@ -412,7 +415,7 @@ $(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
 
 # The whole run needs the finished layout, and the project's own checks
 # of the layout and netlist run with it.
-signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict grade-signoff
+signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict grade-signoff spare-signoff
 
 $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
@@ -430,7 +433,7 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fina
 # nothing may stand open, and the protocol models and every project
 # check run with it.
 RELEASE_VERDICTS ?= PASS
-release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release
+release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release spare-release
 
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
                                                 path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model
@@ -476,10 +479,12 @@ ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floo
 # reports them all. The function run takes longest and goes beside the
 # flow. The grade adds its lock and design, the check that its sources
 # are the ECO's, its early run on its own placement, and the start-edge
-# sweep of the migration run with its self-test.
+# sweep of the migration run with its self-test. The spare-cell base adds
+# its lock and design and the check that its sources are the ECO's.
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target kit-check function ci-flow equiv early \
-	    eco1-bench grade-same-sources grade-design grade-early start-edge-sweep start-edge-selftest
+	    eco1-bench grade-same-sources grade-design grade-early start-edge-sweep start-edge-selftest \
+	    spare-same-sources spare-design
 
 # ------------------------------------------------------------------
 # Protocol models
@@ -696,6 +701,11 @@ include eco/eco1.mk
 # The 1.12 GHz grade
 # ------------------------------------------------------------------
 include grade/grade.mk
+
+# ------------------------------------------------------------------
+# The spare-cell base
+# ------------------------------------------------------------------
+include spare/spare.mk
 
 # ------------------------------------------------------------------
 # Clean

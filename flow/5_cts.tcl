@@ -325,13 +325,14 @@ report_macro_clocks $report_dir/cts_macro_clocks_built.txt
 # ports, whose budgets count from the mean clock arrival, into registers
 # clocked before that mean. A register that misses setup but launches
 # with ample slack gets a buffer in front of its clock pin, one per
-# leaf net, which delays its capture edge by about 15 ps at SS.
+# leaf net, which delays its capture edge by about 15 ps at SS. A
+# register counts as missing under useful_skew_slack (flow/settings.tcl).
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_groups {}
 set skew_count  0
 foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack >= -5.0} continue
+    if {$slack eq "" || $slack >= $useful_skew_slack} continue
     set cell [get_cells -of_objects $pin]
     # The macros count as registers here, and is_macro does not mark
     # them, so the master tells. A late macro clock would eat the hold
@@ -359,6 +360,7 @@ puts "useful skew: $skew_count registers on [dict size $skew_groups] leaf nets"
 # Timing repair
 # ------------------------------------------------------------------
 estimate_parasitics -placement
+stage_hook repair_effort
 puts [format "before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 

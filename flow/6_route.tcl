@@ -60,6 +60,7 @@ report_scenes "global route, first" $report_dir/global_route_first_timing.txt
 # Timing repair on the global routes, in an incremental session so that
 # only the nets of changed cells are routed again.
 global_route -start_incremental
+stage_hook repair_effort
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin $hold_margin_route

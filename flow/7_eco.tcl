@@ -69,7 +69,7 @@ write_spef $flow_dir/6_route.spef
 read_spef $flow_dir/6_route.spef
 report_scenes "routed" $report_dir/eco_before_timing.txt
 set slew_misses [electrical_violations $report_dir/eco_before_electrical.txt]
-set setup_miss  [expr {[worst_slack -max] < 0.0}]
+set setup_miss  [expr {[worst_slack -max] < $setup_floor_eco}]
 set hold_miss   [expr {[worst_slack -min] < $hold_floor_eco}]
 puts "eco: setup miss $setup_miss, hold miss $hold_miss, electrical violations $slew_misses"
 
@@ -122,6 +122,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+stage_hook repair_effort
 if {$slew_misses} { repair_design }
 if {$setup_miss}  { repair_timing -setup -setup_margin $setup_margin_eco }
 if {$hold_miss}   { repair_timing -hold -hold_margin $hold_margin_eco }

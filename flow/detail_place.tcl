@@ -63,7 +63,9 @@ global_connect
 # freed, so that the later repairs may size them.
 if {$keep_port_buffers} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]] && ![string match macro_clock* [$inst getName]]} {
+        set name [$inst getName]
+        if {[string match macro_clock* $name] || [string match spare_* $name]} continue
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 0
         }
     }

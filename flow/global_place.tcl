@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
-load_stage SS $flow_dir/2_scan_swap.odb
+load_stage SS $place_from
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -108,12 +108,15 @@ set threads        [setting THREADS 8]
 # the macro's feeders, judged at the latest over these scenes.
 set macro_clock_aim    -10.0
 set macro_clock_scenes {SS}
+# Registers whose setup slack after the tree lies under this (ps) get a
+# delayed clock where their launch side has room (flow/5_cts.tcl).
+set useful_skew_slack  -5.0
 
 # ------------------------------------------------------------------
 # Repair margins (ps)
 # ------------------------------------------------------------------
-# The ECO stage on the routed design repairs hold only where the worst
-# hold slack lies below its floor.
+# The ECO stage on the routed design repairs setup and hold only where
+# the worst slack lies below its floor.
 set setup_margin_cts   10
 set hold_margin_cts    10
 set setup_margin_route 5
@@ -121,6 +124,7 @@ set hold_margin_route  8
 set setup_margin_eco   5
 set hold_margin_eco    5
 set hold_floor_eco     0.0
+set setup_floor_eco    0.0
 
 # ------------------------------------------------------------------
 # Files between stages
@@ -128,13 +132,19 @@ set hold_floor_eco     0.0
 set synth_netlist [setting NETLIST  build/synth/$design_top.v]
 set func_sdc      [setting FUNC_SDC constraints/rhea_atu_func.sdc]
 set flow_dir      [setting FLOW_DIR build/flow]
+# Global placement starts from the scan swap, or from the reserve of
+# spare cells where a level inserts one (flow/spares.tcl).
+set place_from    [setting PLACE_FROM $flow_dir/2_scan_swap.odb]
 set report_dir    $flow_dir/reports
 
 # ------------------------------------------------------------------
 # Session set-up shared by the stages
 # ------------------------------------------------------------------
 # A stage may hand one step to a hook of the router in use, kept with
-# the tool's other files; it returns 1 when a hook ran.
+# the tool's other files; it returns 1 when a hook ran. The hook
+# repair_effort sets the repair's trade of area against slack where a
+# level's settings ask for it (repair_area_per_period) and does
+# nothing otherwise.
 proc stage_hook {step} {
     set hook tools/hooks/$step.tcl
     if {![file exists $hook]} { return 0 }

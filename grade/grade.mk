@@ -43,9 +43,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile GRADE=1120 \
     MODEL_BUILD=$(GRADE_DIR)/model \
     RELEASE_VERDICTS=PASS
 
-ifeq ($(GRADE),1120)
+ifneq ($(GRADE),)
 # ------------------------------------------------------------------
-# Inside the grade's make
+# Inside the grade's make (and the spare-cell base's)
 # ------------------------------------------------------------------
 # The flow's settings source the grade's settings after their own, and
 # the activity run reads the grade's design JSON.

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------
+# settings_spare.tcl  Settings of the spare-cell base (rhea_atu_spare)
+# ------------------------------------------------------------------
+# Sourced by flow/settings.tcl after the block's settings when the base
+# is built. The base is the block at 941 ps, laid out afresh from the
+# 1.1 RTL on the floorplan, grid and pin table of release 1.1, with the
+# reserve of spare cells (block specification, reserve section). The
+# grid is the block's: no M5 or M7 setting of the 1.12 GHz grade is
+# taken over.
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+# The base drops into the place of release 1.1, so every signal pin
+# keeps its layer, shape and position there. The table was generated
+# from the routed DEF of release 1.1 (grade/pin_table.py) and serves the
+# grade in the same way.
+set grade_pin_table grade/rhea_atu_1120_pins.txt
+
+# ------------------------------------------------------------------
+# Reserve
+# ------------------------------------------------------------------
+# One cluster: 17 gates and ties and two spare scan flops on clk, 19
+# cells and 9.018 um of row. South-strip clusters add two flops on pclk.
+# Gates are LVT at x1 drive or more, outside the dont_use list.
+set spare_vt      L
+set spare_cluster {
+    INVx2   2   BUFx4   2   NAND2x1 2   NOR2x1  2
+    AND2x2  1   OR2x2   1   AOI22x1 1   OAI22x1 1   AO22x1 1
+    XOR2x1  1   XNOR2x1 1
+}
+set spare_flops       {SDFHx1 2}
+set spare_strip_flops {pclk 2}
+# Inputs of these types go to the cluster's TIEHI and every other gate
+# input and spare D to its TIELO, which splits the 34 tied pins of a
+# cluster 14 to 20 between the two tie cells.
+set spare_tie_high    {NAND2x1 AND2x2 AOI22x1 AO22x1}
+
+# Grid: over the macros' height (127.2 um) seven rows, 18.2 um apart;
+# the west region (44.5 um wide) two columns, each bank channel (22 um)
+# and the east region (24 um) one; each strip ten points across the
+# core (18.9 um apart). 5 x 7 + 2 x 10 = 55 clusters.
+set spare_span_rows     7
+set spare_band_pitch    20.0
+set spare_strip_columns 10
+
+# ------------------------------------------------------------------
+# Repair margins (ps)
+# ------------------------------------------------------------------
+# The base keeps the worst setup slack of release 1.1 at SS (+27.5 ps in
+# sign-off) or more, and hold at FF at least 10 ps, spare scan links
+# included, since flat chip timing can take 4 to 6 ps of it. The
+# project's extraction read 1.1's setup 9.5 ps below sign-off's and the
+# grade's 4.6 ps below, so the flow aims at +35 ps and repairs setup on
+# the routed design under +30 ps.
+set setup_margin_cts   35
+set setup_margin_route 35
+set setup_floor_eco    30.0
+set setup_margin_eco   35
+set hold_margin_cts    14
+set hold_margin_route  14
+set hold_floor_eco     12.0
+set hold_margin_eco    14
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# As in the grade: a macro clock pin is never late against its feeders,
+# and the macro clock buffers are chosen at SS and FF.
+set macro_clock_never_late 1
+set macro_clock_aim    -12.0
+set macro_clock_scenes {SS FF}
+
+# ------------------------------------------------------------------
+# Setup on the port paths
+# ------------------------------------------------------------------
+# The first routed base (run 30) missed the +27.5 ps aim on the fill
+# ports into the miss queue (+11.5 ps in the project's extraction): a
+# 14-cell path whose capture register is clocked 23 ps before the mean
+# arrival that the port budget counts from, and whose repair stopped
+# where a step gained less than its area was worth, with 11,000 um2 of
+# rows free. The repairs may spend up to 10 % of area for 1 % of the
+# period, and registers under +15 ps after the tree get a delayed clock
+# where their launch side has room. With +25 ps (run 31) the delayed
+# registers took the tree's skew to 83 ps at SS, over the 80 ps limit;
+# with +15 ps (run 32) sign-off read +29.6 ps of setup at SS and
+# +14.1 ps of hold at FF, and the tree met its limits.
+set useful_skew_slack      15.0
+set repair_area_per_period 10
