@@ -146,8 +146,12 @@ $(REPORT_DIR)/fix_cost.txt: checks/fix_cost.py $(KIT_DIR)/setRC.tcl
 	@tail -1 $@
 
 # ---------------------------------------------------------------- hand-off
-# The table of the spare cells for the chip's ECO flow
-spare-table: $(VIEW_DIR)/rhea_atu_spares.csv
+# The table of the spare cells for the chip's ECO flow, and a picture
+# of the reserve on the die
+spare-table: $(VIEW_DIR)/rhea_atu_spares.csv $(FLOW_DIR)/spare_cells.png
+
+$(FLOW_DIR)/spare_cells.png: $(FLOW_DIR)/final.def $(REPORT_DIR)/floorplan.txt spare/spare_picture.py
+	python3 spare/spare_picture.py $(REPORT_DIR)/floorplan.txt $(FLOW_DIR)/final.def $@
 
 $(VIEW_DIR)/rhea_atu_spares.csv: $(FLOW_DIR)/final.def $(REPORT_DIR)/spare_cells.txt checks/spare_reserve.py
 	@mkdir -p $(@D)
@@ -158,7 +162,7 @@ $(VIEW_DIR)/rhea_atu_spares.csv: $(FLOW_DIR)/final.def $(REPORT_DIR)/spare_cells
 lef-same: $(CHECK_REPORTS)/lef_same.txt
 
 $(CHECK_REPORTS)/lef_same.txt: $(VIEW_DIR)/rhea_atu.lef $(RELEASED_LEF)
-	@rm -f $@ && mkdir -p $(SIM_DIR)/lef
+	@rm -f $@ && mkdir -p $(SIM_DIR)/lef $(@D)
 	sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 1\1/' $(RELEASED_LEF) > $(SIM_DIR)/lef/moved.lef
 	@if cmp -s $(SIM_DIR)/lef/moved.lef $(RELEASED_LEF); then echo "LEF self-test: FAIL, the moved copy compares equal"; exit 1; fi
 	@if cmp $(VIEW_DIR)/rhea_atu.lef $(RELEASED_LEF); then \
