@@ -330,6 +330,21 @@ report_macro_clocks $report_dir/cts_macro_clocks_built.txt
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_groups {}
 set skew_count  0
+
+# A level may cap the delayed arrival (useful_skew_cap, ps above the
+# mean late arrival of the clk registers), so that no register, a port
+# register above all, is taken too far from that mean: sign-off holds
+# the registers at ports within 5 % of the period of their mean.
+if {$useful_skew_cap ne ""} {
+    set arrivals {}
+    foreach clock_pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getMaster] isBlock]} continue
+        lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+    set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "useful skew: mean late clock arrival %.1f ps over %d registers" $mean_arrival [llength $arrivals]]
+}
+
 foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack >= $useful_skew_slack} continue
@@ -347,6 +362,8 @@ foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
     if {$launch_slack < 60.0 - $slack} continue
 
     set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {$useful_skew_cap ne "" &&
+        [get_property $clock_pin arrival_max_rise] + $useful_skew_delay > $mean_arrival + $useful_skew_cap} continue
     dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
     incr skew_count
 }

@@ -54,10 +54,44 @@ improve_placement
 # ------------------------------------------------------------------
 # Setup repair under ideal clocks
 # ------------------------------------------------------------------
+# Input ports whose one load is a buffer, with that buffer's master
+proc buffered_inputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+        if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+            dict set found [$bterm getName] [[[lindex $cells 0] getMaster] getName]
+        }
+    }
+    return $found
+}
+set inputs_buffered [buffered_inputs]
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 global_connect
+
+# A level may give back the buffer of each input port that the setup
+# repair folded into the logic behind it (restore_port_buffers), with
+# the master it had, rather than hold every port buffer through the
+# repair.
+if {$restore_port_buffers} {
+    set still [buffered_inputs]
+    set restored {}
+    dict for {port master} $inputs_buffered {
+        if {[dict exists $still $port]} continue
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+        lappend restored $port
+    }
+    detailed_placement
+    global_connect
+    puts "port buffers restored: [llength $restored] ($restored)"
+}
 
 # Once the setup repair at placement is past, the kept port buffers are
 # freed, so that the later repairs may size them.

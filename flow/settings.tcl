@@ -96,8 +96,10 @@ set place_options  {}
 # Soft placement blockages, {x0 y0 x1 y1} in um, that keep cells out
 # of a box and leave its tracks to the routes
 set place_soft_blockages {}
-# Port buffers kept from the repairs after their sizing
+# Port buffers kept from the repairs after their sizing, or given back
+# where the setup repair at placement folded one into logic
 set keep_port_buffers 0
+set restore_port_buffers 0
 set scan_chains    16
 set threads        [setting THREADS 8]
 
@@ -111,6 +113,11 @@ set macro_clock_scenes {SS}
 # Registers whose setup slack after the tree lies under this (ps) get a
 # delayed clock where their launch side has room (flow/5_cts.tcl).
 set useful_skew_slack  -5.0
+# A level may cap the late arrival that a delayed register reaches, in
+# ps above the mean of the clk registers (empty: no cap), counting
+# useful_skew_delay (ps) for the skew buffer.
+set useful_skew_cap   ""
+set useful_skew_delay 15.0
 
 # ------------------------------------------------------------------
 # Repair margins (ps)

@@ -84,6 +84,23 @@ set macro_clock_scenes {SS FF}
 # where their launch side has room. With +25 ps (run 31) the delayed
 # registers took the tree's skew to 83 ps at SS, over the 80 ps limit;
 # with +15 ps (run 32) sign-off read +29.6 ps of setup at SS and
-# +14.1 ps of hold at FF, and the tree met its limits.
+# +14.1 ps of hold at FF, but its whole run (run 34) found a miss-queue
+# register 50.3 ps after the mean arrival of the port registers, over
+# sign-off's 47.05 ps (5 % of the period). A delayed register may now
+# reach at most 20 ps above the mean late arrival of the clk registers
+# (run 35: +26.1 ps of setup at SS and +14.1 ps of hold in sign-off,
+# the port registers within the bar; a cap of 30 ps gave +25.3 ps).
 set useful_skew_slack      15.0
+set useful_skew_cap        20.0
 set repair_area_per_period 10
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# The setup repair at placement folded the buffers of req0_valid and
+# rsp0_ready into the logic behind them, which left req0_valid meeting
+# logic with no buffer (sign-off electrical, run 34). Each folded buffer
+# is given back with its master right after that repair. Holding all
+# 578 port buffers through the repair instead, as the grade does, took
+# the tree stage's setup to -10.9 ps (run 35) and was stopped.
+set restore_port_buffers   1
