@@ -15,8 +15,8 @@ alone. Every finding was shown with a concrete failing case worked by
 hand, and the plan was corrected before any RTL was written. A second
 review covered migration, reset, epoch counting, fill precedence and
 the power grid once the interface specification had been written, and
-a third review covered functional ECO 1, and a fourth the 1.12 GHz
-grade. Each row below names the test
+a third review covered functional ECO 1, a fourth the 1.12 GHz
+grade and a fifth the spare-cell base. Each row below names the test
 or run that keeps the fix in place. Severity
 is serious where the case gives a wrong result, a loss or a missed
 limit, and moderate where it costs performance or a margin.
@@ -500,7 +500,119 @@ and grade databases.
      - Corrected in the block specification, section 12.
      - \-
 
-6 Found sound
+6 Review of the spare-cell base
+===============================
+
+The plan of the spare-cell base (block specification, section 13) was
+reviewed before the base was laid out, from the requirements, the plan
+and the kit's LEF and SS Liberty. The findings S1 to S9 and their fixes
+are as follows; each row names the check or run that keeps the fix in
+place. The runs are those of the run table (runs 30 to 38).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops behind a clock gate with its enable tied low have no
+       clock in func: the chain sort by clock stops at global
+       placement, sign-off's constrained check fails on about 100
+       unclocked registers, and their scan links are never
+       hold-repaired.
+     - serious
+     - Each spare flop is clocked from the root net of clk (or pclk)
+       at insertion, which the tree builder puts on a leaf net, with D
+       tied low, SE on scan_en and SI and QN on its chain. The reserve
+       holds no clock gate; a fix builds an enable from the cluster's
+       AO22 as a hold multiplexer.
+     - Sign-off constrained, clocks and slack (shift at FF) of
+       ``rhea_atu_spare`` in runs 36 and 37; the scan shift simulation
+       through every chain with its 130 spare flops; the reserve
+       check's flop pins and chains items.
+   * - S2
+     - A one-gate fix costs 55 to 75 ps at SS, not 25 ps, so four path
+       classes of 1.1 (+18.6 to +25.4 ps) cannot take one in the same
+       stage, and the plan let the base lose 19 ps more setup.
+     - serious
+     - The cost is stated from the SS Liberty (``checks/fix_cost.py``:
+       52 to 61 ps before the slower edge); the specification lists the
+       classes and the margin each gives to a fix; the base aims at a
+       worst setup at SS no lower than 1.1's +27.5 ps. It reaches
+       +26.1 ps in sign-off, on the response-ready and fill port paths,
+       after three different attempts (open, README).
+     - Sign-off slack of ``rhea_atu_spare`` in runs 31 to 37; the path
+       classes of the base (block specification, section 13.5).
+   * - S3
+     - A base at +2 ps hold at FF passed sign-off, but flat chip timing
+       takes 4 to 6 ps, and about 100 new scan links into spare flops
+       are the block's hold-binding class.
+     - serious
+     - Hold at FF is repaired to 14 ps in the flow and must be at least
+       10 ps over the whole block, spare links included.
+     - Sign-off hold at FF of ``rhea_atu_spare`` in runs 36 and 37
+       (+14.1 ps); the path classes at FF (scan links).
+   * - S4
+     - With every layer that a cell draws taken as a base layer, the
+       scan flops' V1 and M2 would make every reconnection fail the
+       comparison.
+     - moderate
+     - The base masks are the front-end layers, V0 and M1; the cells'
+       own V1 and M2 shapes are kept by unchanged cells and places;
+       routed V1 to V6 and M2 to M7 may change.
+     - The base-layer reference of the base and its self-test (a DEF
+       and a GDS with one cell moved fail); a later fix's sign-off
+       frozen check (base_layers) against it, not yet run.
+   * - S5
+     - The reused flow stops on spare flops: the scan swap stops on a
+       flop without a scan twin, and dont_touch on flops stops the
+       chain stitch and the tree builder.
+     - moderate
+     - The clusters are inserted after the scan swap and before global
+       placement (``flow/spares.tcl``); only spare gates, tie cells and
+       tie nets are kept from repair; the reserve check after routing
+       confirms every spare cell's master, place and orientation.
+     - The flow of ``rhea_atu_spare`` through routing (runs 30 to 37);
+       the reserve check's places item.
+   * - S6
+     - A reserve check of "every input tied, every output open"
+       contradicted the reserve: SI, SE and clock pins are not tied,
+       and QN and tie outputs are connected.
+     - moderate
+     - The connection rule is stated pin by pin (block specification,
+       section 13.3) and the check judges each pin by it.
+     - The reserve check, seen to fail on a DEF with one spare input
+       taken off its tie net and on one without cluster 27.
+   * - S7
+     - Six of the eleven spare gate types were ``*xp*`` cells, which
+       the flow's dont_use list bars.
+     - minor
+     - Spare gates are LVT at x1 drive or more.
+     - The reserve check's masters item.
+   * - S8
+     - Clusters with pclk flops alone in the south strip left the clk
+       registers there 21 to 28 um from a clk spare flop.
+     - minor
+     - South-strip clusters carry a pclk pair in addition to the clk
+       pair.
+     - The reserve check's contents and distance items for clk and
+       pclk.
+   * - S9
+     - The requirements say every cell serves the function, and about
+       1,000 spare cells serve none.
+     - minor
+     - The rule binds the RTL and its synthesis; the spares are
+       physical additions like taps, ties and fill, outside the
+       synthesized netlist, and the specification states them as the
+       layout's one exception, with the reason.
+     - Sign-off size on the synthesized netlist without spares; block
+       specification, section 13.4.
+
+7 Found sound
 =============
 
 The reviews also recomputed the following and found them correct:
@@ -518,3 +630,9 @@ The reviews also recomputed the following and found them correct:
   block
 * the stage 5 read path
 * the sheet drop formula R x I x H / 8W
+* for the spare-cell base: a cluster of 19 cells, 2.44 um2 and 9.0 um
+  of row from the kit's LEF; 48 to 62 grid points in the frozen core,
+  about 2 % of the instances and of the cell area, and a utilization
+  moving from 52.0 % to about 52.5 %; a lower SLVT share; an identical
+  LEF view, since the LEF blocks M1 to M7 over the die; the tie cells'
+  fanout within the electrical limits

@@ -698,3 +698,116 @@ of run 22 unchanged byte for byte, so every figure of this section
 holds for release 1.2.1. Its views are built from its signed-off
 database as for release 1.1 (section 8.1), under build/g1120/views,
 with their manifest.
+
+10 The spare-cell base
+======================
+
+10.1 Drop-in for release 1.1
+----------------------------
+
+The spare-cell base ``rhea_atu_spare`` (block specification, section
+13) is the design of release 1.1 laid out afresh at 941 ps with a
+reserve of spare cells, so that a fix found on the chip can be made in
+the metal and via masks alone. Its RTL, constraints, clock, register
+map, reset sequence, modes and cycle behaviour at every port are those
+of release 1.1, and sections 2 to 8 hold for it unless this section
+says otherwise. Its figures come from run 37, the release run of
+release 1.3 on a clean checkout, unless the table names another run,
+and its views lie under build/spare/views.
+
+=======================  ==========================================================  ===
+Item                     Base against release 1.1                                    Run
+=======================  ==========================================================  ===
+Outline, pins            Unchanged: the LEF view is identical byte for byte          37
+                         (``make spare-checks`` compares it with 1.1's and fails on
+                         a copy with one pin moved), and sign-off's frozen check
+                         holds the ports, pins, pin order and outline of the base
+                         to the routed DEF of release 1.1.
+Supply pins, grid        Unchanged: the grid plan of section 5, the same M7 pins.     37
+Clock and port budgets   Unchanged constraints, clk at 941 ps.                        \-
+Register map, resets,    Unchanged: the RTL is that of release 1.1, and the locked    37
+modes, cycle behaviour   1.1 testbench passes on the RTL and both gate netlists.
+Timing model, SDC views  Same pins; new tables from the base's layout (section 10.4   37
+                         gives its margins).
+Scan chains              130 spare flops join the chains: 110 on clk spread over      37
+                         chains 0 to 14, 20 on pclk in chain 15.
+Orientation, keep-out,   As sections 4 and 6.                                        \-
+four instances
+=======================  ==========================================================  ===
+
+10.2 The reserve
+----------------
+
+The reserve is 55 clusters on a grid over the standard-cell regions:
+35 over the macros' height (two columns in the west region, one in
+each bank channel and one in the east region, seven rows 18.2 um
+apart) and ten in each of the north and south strips. A cluster holds
+two INVx2, two BUFx4, two NAND2x1, two NOR2x1, one each of AND2x2,
+OR2x2, AOI22x1, OAI22x1, AO22x1, XOR2x1 and XNOR2x1, two SDFHx1 scan
+flops on clk, a TIELOx1 and a TIEHIx1, all LVT; the ten south-strip
+clusters add two SDFHx1 on pclk. That is 1,065 cells and 141.2 um2.
+Every point of a standard-cell row lies within 15.5 um in a straight
+line and 21.5 um along the routing axes of a complete cluster, and
+every point of the south strip as near to one with pclk flops; the
+reserve check of run 37 measured 15.1 um straight and 21.1 um along
+the axes for clk, and 12.3 um and 17.3 um for pclk.
+
+The table of the spare cells, ``rhea_atu_spares.csv`` among the views,
+gives for each cell its name, cluster, master, lower left corner and
+orientation in um, width, and for a flop its clock. The cells are also
+found by query under the prefix ``spare_``. Their pins stand as
+follows: gate inputs on the cluster's tie nets ``spare_cNN_hi``
+(NAND2, AND2, AOI22, AO22) and ``spare_cNN_lo`` (the others, and each
+spare flop's D), gate outputs open, each spare flop's CLK on a leaf net
+of its clock's tree, SE on the scan enable tree, and SI and QN on its
+scan chain. The spare flops are part of chains 0 to 14 (clk) and 15
+(pclk), so the chain lengths of section 2.4 change: 685 flops on
+chains 0 to 6 and 8 to 14, 686 on chain 7, and 109 on chain 15.
+
+10.3 Base masks and the chip's ECO flow
+---------------------------------------
+
+The base masks are the front-end layers, V0 and M1. A metal-only fix
+may change the routed wires and vias on V1 to V6 and M2 to M7, outside
+the cells; it keeps every cell, tap and fill cell with its master,
+place and orientation, and so the cells' own V1 and M2 shapes. The
+reference of the base is ``base/base_cells.txt`` (every component of
+the final DEF with master, place and orientation) and
+``base/base_layers.txt`` (a sha256 of the merged shapes of each base
+layer of the final GDS) among the views, written by
+``checks/base_layers.py``. A fix is made on the base's routed database:
+disconnect the tie pins that the fix needs, connect the spare pins to
+the nets of the fix, route the changed nets incrementally and stream
+the GDS anew. It is a metal-only fix if
+
+* ``python3 checks/base_layers.py compare build/spare/views/base
+  FIX.def FIX.gds REPORT`` passes (run under the Python that has the
+  KLayout module), and
+* sign-off's frozen check of the fix's configuration, with the base's
+  final DEF as ``start`` and ``keep = ["base_layers"]``, passes.
+
+A routed V1 whose M1 landing reaches past a cell's own M1 changes the
+M1 mask and fails the comparison, so a fix lands its V1 on the spare
+pins' M1 shapes. The spare flops keep their clock, so a fix that needs
+a register takes one whole; a fix that needs an enabled register builds
+the enable from the cluster's AO22 as a hold multiplexer, since a new
+clock gate in metal would change the timed clock tree.
+
+10.4 What a fix costs
+---------------------
+
+From the SS Liberty, one spare NAND2x1 at 21 um of M3 from each end
+adds 52 to 61 ps to a path (block specification, section 13.5), before
+the slower edge that it hands on. The classes of the base with less
+setup slack than that at SS cannot take a one-gate fix in the same
+stage: the response-ready inputs into the response state (+20.9 ps)
+and the fill ports into the miss queue (+21.0 ps), in the project's
+extraction of run 36. A fix on those paths is made in the cycle
+before, on the registers that the port logic already reads, so that
+the port signal meets only the existing gates. Stage 8, the tightest
+class of release 1.1, takes one gate with no long wire in the base
+(+67.7 and +66.1 ps), and the stage 4 macro inputs one gate next to the
+macro column (+68.9 ps). Hold at FF is at least 10 ps
+over the whole base in sign-off, spare scan links included; a fix that
+shortens a path must keep that margin, since flat chip timing can take
+4 to 6 ps of it.

@@ -893,3 +893,206 @@ release run of release 1.2.1 (run 26) signed the grade off under the
 release bars on the layout of run 22, unchanged byte for byte. Its
 worst setup at SS is +11.6 ps and its worst hold at FF +12.0 ps, at
 sign-off.
+
+13 The spare-cell base
+======================
+
+13.1 Level
+----------
+
+Releases 1.0 to 1.2 hold no spare cells: every placed gate serves the
+function and fill covers every gap, so a fix found on the router chip
+would need a new set of base masks. Release 1.3 adds a third hardened
+level of the same design, ``rhea_atu_spare``: a new base of the
+1.0625 GHz block, laid out afresh from the RTL of release 1.1 with no
+RTL change, which carries a reserve of spare cells so that later fixes
+can be made in the metal and via masks alone. Its sign-off
+configuration is ``signoff/rhea_atu_spare.toml`` with its own limits,
+which are those of the block. It has the same constraints and clock
+(941 ps), the same outline, pins, pin order and supply pins, the grid
+plan of section 8 and the pin table of the 1.1 layout, so it drops
+into the chip in place of release 1.1 with an identical LEF view, and
+the locked 1.1 testbench judges it unchanged. The levels ``rhea_atu``,
+``rhea_atu_eco1`` and ``rhea_atu_1120`` stay as released and rebuild
+exactly.
+
+The base is laid out with the flow of the 1.12 GHz grade at the
+block's clock: pins from the table of the 1.1 layout, hold repaired to
+14 ps at FF, macro clock buffers chosen at SS and FF. Its own settings,
+``spare/settings_spare.tcl``, add the reserve, a setup aim of +35 ps
+with up to 10 % of area spent for 1 % of the period, useful skew for
+registers under +15 ps after the tree with the delayed arrival capped
+20 ps above the mean, and the return of any port buffer that the
+placement's setup repair folds into logic. They aim at a worst setup
+slack at SS no lower than the +27.5 ps of release 1.1 in sign-off; the
+base reaches +26.1 ps, limited by the response-ready and fill port
+paths (section 13.5, and the record of runs 30 to 38).
+
+13.2 The reserve
+----------------
+
+The reserve is built from clusters, one on each point of a grid over
+the standard-cell regions of section 6.2. Over the macros' height
+(y 16.2 to 143.4 um, 127.2 um) the grid has seven rows, 18.2 um
+apart; the west region (44.5 um wide between the core edge and the
+macro halo) has two columns, and each bank channel (22.0 um) and the
+east region (24.0 um) one, at the centres of equal parts. The north
+and south strips each have one row of ten points across the core,
+18.9 um apart. This gives 5 x 7 + 2 x 10 = 55 clusters. Each cluster
+is one abutted run of cells on the row nearest its grid point, inside
+its band and clear of the macro halos, placed and fixed after the scan
+swap and before global placement, so that the placer spreads the
+logic around it.
+
+===================  ============  ======================================================
+Spare type (LVT)     Per cluster   Serves
+===================  ============  ======================================================
+INVx2, BUFx4         2 each        polarity, repeaters on a long fix wire
+NAND2x1, NOR2x1      2 each        any small function
+AND2x2, OR2x2,       1 each        enables, a two-way select, the hold multiplexer of a
+AOI22x1, OAI22x1,                  spare flop
+AO22x1
+XOR2x1, XNOR2x1      1 each        compares, parity and check bits
+SDFHx1 on clk        2             a state bit, a pipeline register
+SDFHx1 on pclk       2, south      a register bit on the APB side
+                     strip only
+TIELOx1, TIEHIx1     1 each        the ties of the cluster's inputs
+===================  ============  ======================================================
+
+From the kit's LVT LEF, a cluster is 19 cells, 9.018 um of row and
+2.435 um2; a south-strip cluster is 21 cells, 11.718 um and 3.164 um2.
+The reserve is 45 x 19 + 10 x 21 = 1,065 cells and 141.2 um2: 2.0 % of
+the synthesized netlist's cell area (6,949 um2) and about 2 % of the
+instances, which moves the floorplan utilization from 52.01 % to
+52.48 %. Spare gates are LVT at x1 drive or more, outside the flow's
+dont_use list. The grid keeps every point of a standard-cell row within
+15.5 um in a straight line and 21.5 um along the routing axes of the
+centre of a complete cluster: the widest band with one column, the east
+region, leaves 12.0 um across and 9.1 um along, and the strips 9.5 um
+across. For pclk the same bounds hold over the rows of the south strip,
+where the APB side and the pclk registers stand (section 6.2).
+
+The spare cells are named ``spare_cNN_TYPE_K`` (``spare_c00_nand2x1_0``,
+``spare_c35_ff_pclk_1``) and their tie nets ``spare_cNN_lo`` and
+``spare_cNN_hi``, so that the chip's ECO flow finds them by query under
+the prefix ``spare_``.
+
+13.3 Connection rule
+--------------------
+
+Each pin of a cluster is connected as follows.
+
+======================================  ==============================================
+Pin                                     Connection
+======================================  ==============================================
+Inputs of NAND2, AND2, AOI22, AO22      the cluster's TIEHI (14 pins)
+Inputs of the other gates               the cluster's TIELO (18 pins)
+D of each spare flop                    the cluster's TIELO (2 or 4 pins)
+Output of each gate                     open
+Output of each tie cell                 the pins above of its own cluster, nothing else
+CLK of each spare flop                  a leaf net of its clock's tree: buffers and
+                                        inverters back to the clk or pclk port, no
+                                        clock gate
+SE of each spare flop                   the scan enable tree
+SI of each spare flop                   a scan flop's QN or a scan input, through
+                                        buffers (the chain stitch)
+QN of each spare flop                   the next SI on its chain or a scan output,
+                                        through buffers
+======================================  ==============================================
+
+The spare flops therefore have a clock in every mode, are timed, are
+hold-repaired on their scan links, shift like every other flop and stay
+scanned when a fix uses one. Clusters on clk join chains 0 to 14 and
+the pclk pairs chain 15. A fix that needs an enabled state bit builds
+the enable from the cluster's AO22 as a hold multiplexer (QN fed back
+through the select), because a new clock gate added in metal would
+change a timed clock tree. Spare gates, tie cells and tie nets are kept
+from repair and resizing; the spare flops are left free for the scan
+stitch, the clock tree and the hold buffers on their scan links, and
+the reserve check after routing confirms that every spare cell keeps
+its master, place and orientation.
+
+13.4 The one exception
+----------------------
+
+The requirements say that every cell of the design serves the
+function. That rule binds the RTL and its synthesis, where no logic is
+added to reach a size, and the synthesized netlist of the base has no
+spare cell. The spare cells are the one exception of the layout: like
+taps, tie cells, hold buffers and fill they are physical additions of
+the flow, outside the synthesized netlist and its cell count, and they
+serve no function until a fix connects them. They are there because a
+fix made in metal alone keeps the base masks of four chip instances,
+which a fix needing new cells would not.
+
+13.5 The cost of a fix
+----------------------
+
+A fix in metal costs more than the cells of the base. A spare NAND2x1
+put into a path at 21 um of M3 routing from each end adds, from the SS
+LVT Liberty and the kit's M3 values (``checks/fix_cost.py``, report
+``fix_cost.txt`` of the base's build): 36.0 ps of gate delay into
+3.83 fF at 30 ps input slew, 3.7 ps in the two wire legs, and 12.5 to
+21.5 ps on the original driver (an INVx2 or a NAND2x1 going from 2.0 to
+6.19 fF), 52 to 61 ps in all, before the slower edge that the gate
+hands on. A class with less setup slack than that at SS cannot take a
+one-gate fix in the same stage. The classes of the base and the margin
+that each leaves to a fix follow (project extraction of the routed
+database, run 36; sign-off reads the whole design at +26.1 ps).
+
+===================================================  ========  ==============  ============================
+Class                                                Setup at  Left after      Fix in the same stage
+                                                     SS (ps)   52 to 61 ps
+===================================================  ========  ==============  ============================
+Request inputs into stage 0                          +149.4    +88 to +97      yes
+Request ready outputs                                +103.6    +43 to +52      yes
+Stage 4 into the macro address pins                  +68.9     +8 to +17       one gate, next to the macro
+Stage 5 macro read capture                           +618.9    +558 or more    yes
+Stage 6 tag correction and compare                   +91.9     +31 to +40      yes
+Stage 7 way select                                   +151.6    +91 to +100     yes
+Stage 8 window add into the response register        +67.7     +7 to +16       one gate
+Stage 8 window add into the request-table entries    +66.1     +5 to +14       one gate
+Response register to the response outputs            +89.2     +28 to +37      yes
+Response ready into the response state               +20.9     -40 to -31      no: the cycle before
+Fill ports into the miss queue (north)               +21.0     -40 to -31      no: the cycle before
+Completion ports                                     +93.8     +33 to +42      yes
+Scan links (func)                                    +273.2    \-              \-
+Whole design                                         +20.2     \-              \-
+===================================================  ========  ==============  ============================
+
+A fix on the response-ready or the fill paths cannot sit between the
+port and its register, since the port budgets of 425 and 470 ps leave
+that logic no room: it is made in the cycle before, on the registers
+that the port logic already reads (stage 7 and the miss-queue state,
+with +151 ps and more), so that the port signal meets only the
+existing gates. Stage 8 takes one gate with no long wire (5 to 16 ps
+left), and a fix needing more there moves to stage 7. The macro inputs
+of stage 4 take at most one gate next to the macro column, and their
+figure rests on the typical-only macro view (section 4.3). Hold at FF
+is at least 10 ps over the whole base in sign-off (scan links and the
+APB side are the tightest, +15.0 ps in the project's extraction), and a
+fix that shortens a path must keep it. In release 1.1 stage 8 was the
+tightest class (+18.6 and +25.4 ps in run 8): the base's setup aim of
++35 ps gave stage 8 the room of a one-gate fix, and left the two port
+classes as the tight ones, at +20.9 and +21.0 ps here and +26.1 ps in
+sign-off.
+
+13.6 Base masks
+---------------
+
+The base masks are the front-end layers, V0 and M1. The cells also draw
+shapes on V1 and M2 (clock pins and obstructions of the flops), which a
+fix keeps because the cells, their masters and places stay unchanged.
+A metal-only fix may alter the routed wires and vias on V1 to V6 and M2
+to M7, outside the cells. The threshold implants of the fill cells are
+base layers too, so fill is inserted once in the base and never
+changed by a fix. The reference that a later fix is compared with is
+written by ``checks/base_layers.py`` into the base's views: every
+component of the final DEF (cells, taps, tie and spare cells, fill)
+with master, place and orientation, and a sha256 of the merged shapes
+of each base layer of the final GDS (every layer but M2 to M9 and V1 to
+V8). Shapes are merged first, so a routed V1 whose M1 landing lies
+inside a cell's M1 leaves M1 unchanged, and one that reaches past it
+changes M1 and fails the comparison. The comparison passes on the base
+itself and was seen to fail on a DEF with one cell moved by a site and
+on a GDS with one cell moved by a site.
