@@ -150,7 +150,8 @@ $(REPORT_DIR)/fix_cost.txt: checks/fix_cost.py $(KIT_DIR)/setRC.tcl
 # of the reserve on the die
 spare-table: $(VIEW_DIR)/rhea_atu_spares.csv $(FLOW_DIR)/spare_cells.png
 
-$(FLOW_DIR)/spare_cells.png: $(FLOW_DIR)/final.def $(REPORT_DIR)/floorplan.txt spare/spare_picture.py
+# The floorplan stage writes the macro places that the picture reads.
+$(FLOW_DIR)/spare_cells.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/1_floorplan.odb spare/spare_picture.py
 	python3 spare/spare_picture.py $(REPORT_DIR)/floorplan.txt $(FLOW_DIR)/final.def $@
 
 $(VIEW_DIR)/rhea_atu_spares.csv: $(FLOW_DIR)/final.def $(REPORT_DIR)/spare_cells.txt checks/spare_reserve.py
