@@ -140,7 +140,7 @@ $(CHECK_REPORTS)/base_selftest.txt: $(BASE_DIR)/base_layers.txt
 fix-cost: $(REPORT_DIR)/fix_cost.txt
 
 $(REPORT_DIR)/fix_cost.txt: checks/fix_cost.py $(KIT_DIR)/setRC.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(LOG_DIR)
 	python3 checks/fix_cost.py $(PLATFORM_DIR)/lib/NLDM $(KIT_DIR)/setRC.tcl $@ > $(LOG_DIR)/fix_cost.log \
 	    || { cat $(LOG_DIR)/fix_cost.log; exit 1; }
 	@tail -1 $@
