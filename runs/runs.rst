@@ -46,6 +46,15 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 27     9b066cf  CI (make test)   \-        \-        \-         \-        \-     15,180
 28     6e7fba7  grade --record   +11.6     0         +12.0      \-        0      15,180
 29     6e7fba7  grade DRC draws  \-        \-        \-         \-        0      15,180
+30     6f129d0  base route       +12.9     0         +15.0      \-        0      15,196
+31     6f129d0  base timing      +16.8     0         +14.4      \-        0      15,196
+32     6f129d0  base trials      +29.6     0         +14.1      528       0      15,196
+33     21a095d  base checks      +28.1     0         +15.0      528       0      15,196
+34     44cc31a  base sign-off    +29.6     0         +14.1      528       0      15,196
+35     44cc31a  base trials      +26.1     0         +14.1      339       0      15,196
+36     2797443  base --record    +26.1     0         +14.1      339       0      15,196
+37     3bbd85c  make release     +26.1     0         +14.1      339       0      15,196
+38     f59c7bf  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -119,3 +128,19 @@ layouts equal to run 22's; its figures are the grade's. Run 27 is
 9b066cf (13 min 16 s). Run 28 is a whole sign-off run of the grade
 with ``--record`` on run 26's layout, which wrote the grade's rows of
 ``signoff.csv``, and run 29 twenty seeded DRC draws on the same layout.
+
+Runs 30 to 38 are the spare-cell base ``rhea_atu_spare``, recorded in
+``2026-12-24-spare-base.rst``; their area is that of the base's
+synthesized netlist, which holds no spare cell. Runs 30 to 32 ran
+scripts and settings not yet committed on commit 6f129d0, and the
+variants of run 35 settings not yet committed on commit 44cc31a; the
+record names the commits that took them. Run 30 gives the flow's
+figures (its route log was not kept, so its overflow is not known),
+runs 31, 32 and 35 sign-off's timing on the trial layouts (the best
+trial of each), run 33 the flow's figures of run 32 A rebuilt in the
+project's build, and runs 34 and 36 whole sign-off runs with
+``--record``: run 34 failed on port skew and a port buffer and its
+rows were not kept, run 36 passed on run 35 G's layout and wrote the
+base's rows of ``signoff.csv``. Run 37 is release 1.3, ``make release``
+on a clean clone of f59c7bf moved to 3bbd85c (its record, section 5), and run 38 ``.ci/run``, at commit 44cc31a beside runs
+34 and 35 and at f59c7bf beside run 37.

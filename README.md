@@ -11,6 +11,70 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
+**Release 1.3** is tag `rhea_atu-1.3`, the commit that records run 37:
+`make release` on a clean clone of commit f59c7bf, moved to commit
+3bbd85c after the base's make step stopped on two rules of
+`spare/spare.mk` (the only file those two commits change); the tagged
+commit adds records and documents only (`runs/2026-12-24-spare-base.rst`,
+section 5). All four configurations gave SIGNOFF PASS under the
+release bars with nothing listed. It adds a third
+hardened level of the block and keeps the three levels of release 1.2.1:
+
+- `rhea_atu_spare`, the **spare-cell base** (block specification
+  section 13, `spare/`): the 1.1 RTL with no change, laid out afresh at
+  941 ps on the 1.1 outline, pins, pin order, supply pins, grid plan
+  and pin table, with a LEF view identical to that of 1.1, and a
+  reserve of 55 clusters of spare cells (1,065 cells, 141.2 um2: INVx2,
+  BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, AO22x1,
+  XOR2x1, XNOR2x1, two SDFHx1 on clk, two more on pclk in the south
+  strip, TIELO and TIEHI), so that a fix found on the chip can be made
+  in the metal and via masks alone. The base masks are the front-end
+  layers, V0 and M1; their reference, the table of the spare cells and
+  the usual views are built by make (integration notes, section 10).
+- `rhea_atu`, `rhea_atu_eco1` and `rhea_atu_1120`, as released, rebuilt
+  with final DEFs equal to run 26's (sha256).
+
+| Spare-base target | Limit or aim | rhea_atu_spare |
+|---|---|---|
+| Setup WNS func, SS / TT / FF | >= 0; aim: no lower than 1.1's +27.5 ps at SS | +26.1 / +140.2 / +196.3 ps (project extraction: +20.2 ps at SS); **aim missed by 1.4 ps, open** |
+| Hold WNS func, SS / TT / FF | >= 0; aim: 10 ps at FF, spare links included | +28.9 / +22.2 / +14.1 ps (project extraction: +15.0 ps at FF) |
+| Setup WNS shift, SS | >= 0 | +686.6 ps |
+| Conflict-free hit latency | <= 10 cycles | 9 |
+| Translations per cycle | >= 1.4 | 1.765 (miss rate 2.45 %) |
+| Static IR, sign-off, VDD / VSS | <= 3 % | 1.75 / 1.80 % |
+| Static IR at placement, VDD / VSS | plan gate 2.5 % | 2.40 / 2.38 % |
+| Power, workload at TT | estimate | 77.77 mW |
+| Clock latency / skew / port skew (sign-off) | 350 / 80 / 47.05 ps | 262.4 / 46.0 / 30.5 ps |
+| Clock insertion and skew at SS (own check) | 350 / 80 ps | 266.8 to 324.0 ps, 57.2 ps |
+| Global-route overflow at detailed routing | plan 0 | 341 tracks on 339 edges, none short of real tracks; no DRC marker after routing |
+| SLVT share, routed (own check) | <= 28 % | 21.0 % |
+| M7 / M6 grid track share (own check) | <= 30 / 12 % | 29.18 / 11.50 % |
+| Die area; utilization at the floorplan | 30,581 um2; <= 53 % | 30,581 um2; 51.97 % before the reserve, 52.45 % with it |
+| Frozen ports, pins, pin order, outline vs 1.1; LEF view | unchanged | unchanged; LEF view equal to 1.1's byte for byte (own check, fails on a pin moved) |
+| DRC, LVS, routing, electrical | clean | clean (deck on 64 of the 320 windows) |
+| Bench, gatesim | pass | 16 runs pass; 24 gate runs pass on both netlists |
+| Lines / branches covered | >= 90 % | 96.8 / 96.2 % |
+| Mutants, all / control | >= 85 / 70 % | 29 of 30 / 19 of 20 |
+| Cells | <= 100,000 synthesized | 44,104 synthesized, no spare among them (size counts 43,988 buffers and ties aside) |
+| Reserve (own check) | 55 complete clusters, pins as the rule, inserted places kept | pass: 55 clusters, 1,065 cells, 1,890 tied inputs, 825 open outputs, 130 spare flops on their chains; fails on one input untied and on one cluster removed |
+| Largest distance to a complete cluster, clk / pclk (south strip) | 15.5 um straight, 21.5 um along the axes | 15.1 and 21.1 um / 12.3 and 17.3 um |
+| Base-mask reference (own check) | written; comparison seen to fail | 428,064 components, 19 base layers; passes on the base, fails on one cell moved in the DEF and in the GDS |
+| One-gate fix at SS (SS Liberty) | stated | 52 to 61 ps (NAND2x1, 21 um of M3 each side) |
+| Scan shift, 16 chains; four-state reset; routed netlist to RTL | pass; no X; proved | pass (685 or 686 flops on clk, 109 on pclk); pass; proved |
+
+![The reserve of spare cells on the die](doc/images/rhea_atu_spare_cells.png)
+
+**Open in release 1.3:** the base's worst setup slack at SS is
++26.1 ps in sign-off, 1.4 ps under release 1.1's +27.5 ps, which the
+issue asks the base to keep. The limiting paths are the response-ready
+and fill ports into their registers, which carry the port budgets,
+the repair's fanout buffers and, on the fill paths, hold buffers for
+the 14 ps hold aim. Three different attempts (a higher setup aim with
+more area for the repair, useful skew bounded by the tree's skew limit
+and sign-off's port skew, and a lower hold aim) did not reach it
+(`runs/2026-12-24-spare-base.rst`, section 3). Every sign-off limit of
+the block is met with nothing listed.
+
 **Release 1.2.1** is tag `rhea_atu-1.2.1`, the commit that records run
 26: `make release` on a clean checkout of commit 6e7fba7, whose build
 inputs the tagged commit keeps unchanged (it adds records, documents
@@ -175,6 +239,22 @@ hold its changes.
 
 ## Open
 
+- The spare-cell base's worst setup slack at SS misses release 1.1's
+  +27.5 ps (above, and `runs/2026-12-24-spare-base.rst`, section 3).
+- The base's global routes that detailed routing started from overflow
+  on 339 gcell edges (341 tracks) against the derated capacity (plan 0), none
+  short of real tracks; detailed routing ended with no DRC marker.
+- The base-mask comparison of a later fix, and sign-off's frozen check
+  of kind base_layers against the base, have not been run: no fix
+  exists yet. The comparison was seen to pass on the base and to fail on
+  one cell moved in the DEF and in the GDS.
+- On the base's layout sign-off's DRC deck checked its own draw of 64
+  of the 320 windows; no further draws were made (`make
+  spare-drc-draws`).
+- The base's hold at FF (+14.1 ps in sign-off) is the plan's 10 ps
+  with 4 ps to spare; flat chip timing can take 4 to 6 ps inside a
+  block.
+
 - The start-edge sweep of `make test` builds the bench with Verilator
   through the simulator, not as sign-off builds it; the two builds
   placed some of the old test's requests an edge apart, for a cause not
@@ -246,26 +326,33 @@ patched sources equal the ECO's (so the ECO's bench run covers the
 grade's RTL and testbench), `signoff run --early` on the grade's
 placed DEF, and the start-edge sweep of the migration run with its
 self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
-testbench README section 5.1): 13 min 16 s from a clean clone with an
-empty HOME, three jobs of 8 threads on 15 cores, the machine otherwise
-idle (run 27, at commit 9b066cf, whose build inputs equal release
-1.2.1's but for comments in the sweep's make files), and 20 min 41 s
-with four threads on five cores beside a release run. `make place`, `make route` and `make final`
+testbench README section 5.1), and for the spare-cell base its lock and
+design check and the check that its patched sources equal the ECO's:
+23 min 6 s from a clean clone of f59c7bf with an
+empty HOME, four threads on five cores beside the release run (run 38;
+26 min 29 s at 44cc31a beside a whole sign-off), and 13 min 16 s for
+release 1.2.1's test set on an idle machine with three jobs of 8
+threads (run 27). `make place`, `make route` and `make final`
 take release 1.0 further, and `make` builds the hand-off views of
-release 1.0, the ECO and the grade with their manifests. `make signoff`
-rebuilds release 1.0, the ECO and the grade, runs the project's checks
-on the three layouts and the whole sign-off of the three
-configurations. `make release` does the same under the sign-off
-command's release bars and runs the protocol models (`make model`,
-needs rumur) with it: 1 h 44 min from empty with three jobs of 10
-threads on 15 cores (run 26). The whole, release and DRC sign-off runs
+release 1.0, the ECO, the grade and the spare-cell base with their
+manifests (`make spare` for the base alone). `make signoff`
+rebuilds release 1.0, the ECO, the grade and the spare-cell base, runs
+the project's checks on the four layouts (for the base also the
+reserve check, the base-mask reference, the spare-cell table, the LEF
+comparison with 1.1 and the fix cost, each with its self-test where it
+judges) and the whole sign-off of the four configurations. `make
+release` does the same under the sign-off command's release bars and
+runs the protocol models (`make model`, needs rumur) with it: about 2 h 30 min
+from empty with three jobs of 10 threads on 15 cores (run 37, which
+ran in two parts, section 5 of its record). The whole, release and DRC sign-off runs
 take a lock in the build folder and run one at a time, because three
 side by side ran the 47 GB machine out of memory (run 18). `make
 congestion`, `make path-classes`, `make eco1-path-classes`, `make
 eco1-new-paths` and `make pin-current` give the routing, timing and
 supply figures of the records, and `make drc-draws`, `make
 eco1-drc-draws` and `make grade-drc-draws` further DRC
-windows. Everything is rebuilt from the committed files into `build/`.
+windows (`make spare-drc-draws` for the base). Everything is rebuilt
+from the committed files into `build/`.
 
 ## Tools
 
@@ -282,6 +369,8 @@ for `make model`.
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `rtl/`, `sram/` | RTL of release 1.0 and the SRAM behavioral models |
 | `eco/` | functional ECO 1: RTL and testbench patches, netlist and layout patch scripts |
+| `grade/` | the 1.12 GHz grade: make include, settings, pin table of the 1.1 layout |
+| `spare/` | the spare-cell base: make include, settings, design description, reserve picture |
 | `model/`, `tb/` | reference model, Murphi models, testbench |
 | `constraints/` | SDC of the func and shift modes |
 | `kit/`, `tests/kit/` | seven-layer kit derivation and its check |
