@@ -962,9 +962,9 @@ TIELOx1, TIEHIx1     1 each        the ties of the cluster's inputs
 From the kit's LVT LEF, a cluster is 19 cells, 9.018 um of row and
 2.435 um2; a south-strip cluster is 21 cells, 11.718 um and 3.164 um2.
 The reserve is 45 x 19 + 10 x 21 = 1,065 cells and 141.2 um2: 2.0 % of
-the synthesized netlist's cell area (6,949 um2) and about 2 % of the
-instances, which moves the floorplan utilization from 52.01 % to
-52.48 %. Spare gates are LVT at x1 drive or more, outside the flow's
+the synthesized netlist's cell area at the floorplan (6,940 um2) and
+about 2 % of the instances, which moves the floorplan utilization from
+51.97 % to 52.45 %. Spare gates are LVT at x1 drive or more, outside the flow's
 dont_use list. The grid keeps every point of a standard-cell row within
 15.5 um in a straight line and 21.5 um along the routing axes of the
 centre of a complete cluster: the widest band with one column, the east
@@ -973,7 +973,8 @@ across. For pclk the same bounds hold over the rows of the south strip,
 where the APB side and the pclk registers stand (section 6.2).
 
 The spare cells are named ``spare_cNN_TYPE_K`` (``spare_c00_nand2x1_0``,
-``spare_c35_ff_pclk_1``) and their tie nets ``spare_cNN_lo`` and
+``spare_c35_ff_pclk_1``), the tie cells ``spare_cNN_tielo`` and
+``spare_cNN_tiehi``, and their nets ``spare_cNN_lo`` and
 ``spare_cNN_hi``, so that the chip's ECO flow finds them by query under
 the prefix ``spare_``.
 

@@ -44,16 +44,15 @@ names its build folder.
 Run    Settings beyond the base's first                Flow setup / hold  Sign-off           Result
 =====  ==============================================  =================  =================  =========================================
 30     setup aim +35 ps (tree, route), ECO below       +12.9 / +15.0 ps   not run            fill ports into the miss queue at
-       +30 ps, hold to 14 ps (uncommitted, on                                                +11.5 ps (project classes)
-       b9dd99b)
-31     + repair area per period 10, useful skew for    +14.9 / +15.0 ps   +16.8 / +14.4 ps   own clock tree check FAIL: skew 83.0 ps
-       registers under +25 ps                                                                at SS (limit 80), insertion 349.4 ps
+       +30 ps, hold to 14 ps                                                                 +11.5 ps (project classes)
+31     and repair area per period 10, useful skew      +14.9 / +15.0 ps   +16.8 / +14.4 ps   own clock tree check FAIL: skew 83.0 ps
+       for registers under +25 ps                                                            at SS (limit 80), insertion 349.4 ps
 32 A   useful skew under +15 ps                        +28.1 / +15.0 ps   +29.6 / +14.1 ps   clock tree check pass
 32 B   as A, hold 12 ps (ECO below 11 ps)              +23.1 / +13.4 ps   +28.2 / +12.8 ps   no gain; A kept
 33     A in the project's build (commit 21a095d)       +28.1 / +15.0 ps   (run 34)           final DEF equal to 32 A; own checks pass
-35 C   + every port buffer held through the            tree: -10.9 ps     not run            stopped after the tree
+35 C   and every port buffer held through the          tree: -10.9 ps     not run            stopped after the tree
        placement's setup repair
-35 D   + each folded port buffer given back            +7.5 / +15.0 ps    not run            fill paths carry three hold buffers
+35 D   and each folded port buffer given back          +7.5 / +15.0 ps    not run            fill paths carry three hold buffers
                                                                                              (60 ps)
 35 E   D, useful skew only before the mean arrival     tree: -21.4 ps     not run            no register qualified; stopped
 35 F   D, delayed arrival capped 30 ps over the mean   +13.0 / +15.0 ps   +25.3 / +13.7 ps   \-
