@@ -395,8 +395,11 @@ functional ECO 1 (release 1.1) on. In release 1.0 the address 0x164 is
 not listed and an access to it ends with PSLVERR.
 
 UNCORRECTABLE_LOCATION holds the place of the first uncorrectable word
-found since the register was last read or written, so that software can
-log and retire the failing location. A find is each word that counts
+found since the register was last cleared, so that software can log and
+retire the failing location. In release 1.1 and in the levels built on
+it up to the spare-cell base of release 1.3.1, a read or a write clears
+it; from functional ECO 2 (release 1.4) on it is write-one-to-clear, as
+stated below. A find is each word that counts
 towards COUNT_UNCORRECTABLE, also once that counter has saturated: an
 uncorrectable way field of a tag word, or an uncorrectable data word of
 a way whose tag field is valid after correction, read by a lookup or by
@@ -429,15 +432,61 @@ its own key or the scrubber invalidates it, and every read of its set
 finds it meanwhile. When several words are found in one cycle, one is
 kept as section 11 states, and the others set lost.
 
-A read returns the register and clears it; a write clears it too, reads
-nothing and ends without error, as for the counters. The register
-changes at the rising edge of clk at which the main domain takes the
-access (before the acknowledge returns), so an access that presetn
-abandons (section 10) may have cleared it. A find in the cycle in which
-an access clears the register is not lost: the read returns the
-register as it was, and the find is then held with valid set (and lost
-set only if several words were found in that cycle). rst_n clears the
-register; presetn does not change it.
+**Release 1.1 to release 1.3.1 (ECO 1).** A read returns the register
+and clears it; a write clears it too, reads nothing and ends without
+error, as for the counters. The register changes at the rising edge of
+clk at which the main domain takes the access (before the acknowledge
+returns), so an access that presetn abandons (section 10) may have
+cleared it. A find in the cycle in which an access clears the register
+is not lost: the read returns the register as it was, and the find is
+then held with valid set (and lost set only if several words were found
+in that cycle). rst_n clears the register; presetn does not change it.
+
+**From ECO 2 (release 1.4) on.** The register is write-one-to-clear. Its
+value changes at the rising edge of clk at which the main domain takes
+a write (before the acknowledge returns), as follows.
+
+=============================  ================================================================
+Event                          Effect
+=============================  ================================================================
+Read                           Returns the register and changes nothing. Two reads in a row
+                               with no find between them return the same value.
+Write, bit 0 = 1               Clears valid and the location fields (bank, set, way, word,
+                               source). Lost is left as it is.
+Write, bit 1 = 1               Clears lost, but only at an edge at which valid is 0 before the
+                               write takes effect. Written while valid is 1, it leaves lost set.
+Write, bits written 0          Change nothing. Every write to the register ends without error
+                               and reads nothing.
+Find while valid is 0          Writes bank, set, way, word and source and sets valid. Lost
+                               becomes 1 if several words were found in that cycle, else keeps
+                               its value: a find never clears lost.
+Find while valid is 1          A find of another word sets lost and changes nothing else; the
+                               held word found again changes nothing.
+Find at the edge of a write    The write's clears act first on the register as it was, and the
+                               find then acts on the result: the find is held with valid set,
+                               or sets lost. Setting lost wins over clearing it.
+rst_n / presetn                rst_n clears the register; presetn does not change it.
+=============================  ================================================================
+
+Valid is bit 0 and lost is bit 1 of the value read, so the value read,
+written back, names exactly the bits that the read showed set. Software
+clears the register as follows:
+
+1. Read UNCORRECTABLE_LOCATION. If valid is 0, stop.
+2. Log the location, and write 1 to bit 0 (or write back the value
+   read, which may also have bit 1 set).
+3. If lost was 1 in the read of step 1, read the register again until
+   valid reads 0 (logging each location held meanwhile and clearing it
+   with bit 0), and then write 1 to bit 1.
+
+A word found after the read of step 1 while valid is 1 sets lost, and
+lost cannot be cleared until valid has been cleared, so every find
+after a read is either held or flagged. A bit-1 write while valid is 1
+leaves lost set, which can only flag a loss that did not happen, never
+hide one. A read that presetn abandons changes nothing, so the location
+stays for the next read. A write that presetn abandons may or may not
+have taken effect, so software reads the register again after presetn
+(section 10).
 
 9 Registers
 ===========
@@ -482,18 +531,22 @@ Address   Name                        Type   Reset       Fields
 0x158     COUNT_UNCORRECTABLE         RC     0           bits 15:0, saturating
 0x15C     COUNT_FILL_DROPPED          RC     0           bits 15:0, saturating
 0x160     COUNT_COMPLETION_DROPPED    RC     0           bits 15:0, saturating
-0x164     UNCORRECTABLE_LOCATION      RC     0           from ECO 1 on (section 8.1): bit 0 valid,
-                                                         bit 1 lost, bit 4 word (1 data), bit 5 source
+0x164     UNCORRECTABLE_LOCATION      RC,    0           from ECO 1 on (section 8.1): bit 0 valid,
+                                      RW1C               bit 1 lost, bit 4 word (1 data), bit 5 source
                                                          (1 scrub), bits 9:8 way, bit 12 bank,
-                                                         bits 23:16 set; a read clears it
+                                                         bits 23:16 set; ECO 1: a read or a write
+                                                         clears it (RC); from ECO 2 on: RW1C, a
+                                                         write of 1 to bit 0 clears valid and the
+                                                         fields, to bit 1 clears lost while valid is 0
 0x400     JOB0 to JOB63               RW     0           at 0x400 + 4j: bit 0 enable, bits 13:8
           (to 0x4FC)                                     granularity g, bits 20:16 node count n
 ========  ==========================  =====  ==========  ============================================
 
 RC registers are read-only counters that any write clears, and a write
-to them ends without error. From ECO 1 on, UNCORRECTABLE_LOCATION is
-cleared by a write in the same way, and by its read as well (section
-8.1). A write to INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
+to them ends without error. In ECO 1, UNCORRECTABLE_LOCATION is
+cleared by a write in the same way, and by its read as well. From ECO 2
+on it is RW1C: a read changes nothing, and a write clears the bits
+written 1 as section 8.1 states, and ends without error. A write to INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
 pending. All registers except ID and DOMAIN are reset by rst_n and keep
 their values through presetn, except that an access abandoned by presetn
 may have taken effect (section 10).
@@ -522,9 +575,13 @@ is in reset.
 **presetn alone.** pready is low while the APB side is in reset. An
 access in progress is abandoned: it either took effect in the main
 domain or did not. Translation continues, and the main-domain registers
-keep their values, apart from what an abandoned access did. From ECO 1
-on, an abandoned read of UNCORRECTABLE_LOCATION may have cleared it, and
-its location is then lost to software.
+keep their values, apart from what an abandoned access did. In ECO 1
+(release 1.1 to release 1.3.1), an abandoned read of
+UNCORRECTABLE_LOCATION may have cleared it, and its location is then
+lost to software. From ECO 2 (release 1.4) on, an abandoned read of it
+changes nothing and the location stays for the next read; an abandoned
+write of it may or may not have cleared the bits written 1, so software
+reads the register again after presetn.
 
 11 Where requests meet
 ======================
@@ -551,9 +608,11 @@ Uncorrectable words found in one cycle     From ECO 1 on: UNCORRECTABLE_LOCATION
 read)                                      scrub read in the other included). Within one read it keeps a
                                            way field of the tag word over a data word, and the lower way
                                            over a higher one. Every other word found sets lost.
-Find against a clearing access             From ECO 1 on: a read returns the register as it was before the
-                                           cycle, a write returns nothing, and in both cases the find is held
-                                           afterwards (section 8.1).
+Find against a clearing access             ECO 1: a read returns the register as it was before the cycle, a
+                                           write returns nothing, and in both cases the find is held
+                                           afterwards (section 8.1). From ECO 2 on, only a write clears: its
+                                           clears act first, then the find acts on the result (held, or lost
+                                           set), and setting lost wins over clearing it (section 8.1).
 Migration against a walk out for its key   The walk's fill installs nothing (stale). Its requests wait on
                                            the hold and get the new mapping after the commit.
 Job-table write against requests of its    Requests accepted after the APB access ends use the new entry.
