@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------
+# rhea_atu_eco2.toml  Sign-off configuration of the metal-only ECO 2
+# ------------------------------------------------------------------
+
+include = "signoff/rhea_atu_eco2.limits.toml"
+design  = "eco/rhea_atu_eco2.json"
+
+# ---------------------------------------------------------------- files
+# The design is the RTL of release 1.1 with the ECO 2 patch, applied to
+# a copy by make. files.synth is that RTL synthesized with the base's
+# script and settings, so that equiv proves the routed ECO netlist
+# against the changed design. The layout is the base's signed-off
+# layout with the patch made on spare gates in the metal and via masks.
+[files]
+synth = "build/eco2/synth/rhea_atu.v"
+def   = "build/eco2/flow/final.def"
+gds   = "build/eco2/flow/final.gds"
+
+# ---------------------------------------------------------------- frozen
+# A metal-only change: against the base's signed-off final DEF, the
+# ports, pins, pin order, outline and clock tree are kept, and so are
+# the base layers (the same cells in the same places, fill too) with
+# the wires of M1.
+[frozen]
+start  = "build/spare/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M1"]
+reason = "ECO 2 is made on the signed-off spare-cell base in the metal and via masks alone"
+
+# ---------------------------------------------------------------- ECO goals
+# From the estimate of the ECO 2 plan (eco/ECO2.rst, section 5), set
+# before the layout run: no cell added, removed, resized or moved, and
+# no more rerouted nets than estimated.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
+
+# ---------------------------------------------------------------- kit
+# The seven-layer technology LEF is derived from the installed kit at
+# build time; the cell LEFs are the kit's own.
+[platform]
+lef = ["build/spare/kit/lef/asap7_tech_1x_201209.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rhea_atu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rhea_atu_shift.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["fill_req_id[4]"]
+reason = "the walk identifier is five bits wide for up to 24 miss-queue entries, and 16 are built"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is not decoded"
+
+# ---------------------------------------------------------------- crossings
+# The reset bypass passes the raw resets to the registers in test mode,
+# so the reset entries hold for the functional mode only.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_clk.release_chain"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-flop chain and a retiming flop"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_rst_pclk.release_chain"]
+modes  = ["func"]
+reason = "presetn is asserted asynchronously and released through a two-flop chain and a retiming flop"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the resets bypass the synchronizers and are driven by the tester with the clocks stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.cfg_request", "u_config.cfg_acknowledge", "u_config.main_ready"]
+reason = "request and acknowledge of the four-phase configuration handshake, and the main domain's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cfg_write", "u_apb.cfg_address", "u_apb.cfg_write_data"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen, and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.cfg_read_data", "u_config.cfg_error"]
+reason = "held by the main side from before the acknowledge rises until the request falls, and taken after the synchronized acknowledge"
