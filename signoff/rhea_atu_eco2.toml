@@ -28,7 +28,7 @@ layers = ["M1"]
 reason = "ECO 2 is made on the signed-off spare-cell base in the metal and via masks alone"
 
 # ---------------------------------------------------------------- ECO goals
-# From the estimate of the ECO 2 plan (eco/ECO2.rst, section 5), set
+# From the estimate of "Rhea-ATU metal-only ECO 2", section 6, set
 # before the layout run: no cell added, removed, resized or moved, and
 # no more rerouted nets than estimated.
 [[goal]]
