@@ -21,7 +21,9 @@ This is release 1.2. Its block ``rhea_atu`` is that of release 1.1,
 made from release 1.0 by functional ECO 1, which adds the register
 UNCORRECTABLE_LOCATION (interface specification, section 8.1). Release
 1.2 adds the 1.12 GHz grade ``rhea_atu_1120``, which section 9
-describes; sections 1 to 8 are those of release 1.1. Every measured
+describes; sections 1 to 8 are those of release 1.1. Release 1.3.1
+adds the spare-cell base ``rhea_atu_spare`` (section 10), and release
+1.4 the metal-only ECO 2 on it, ``rhea_atu_eco2`` (section 11). Every measured
 figure in sections 1 to 8 comes from run 11, the release run of 1.1 on
 a clean checkout at commit 3a04fc0, or from the
 project's own checks in the same build, unless the table names run 8,
@@ -812,3 +814,79 @@ macro column (+69.2 ps). Hold at FF is at least 10 ps
 over the whole base in sign-off, spare scan links included; a fix that
 shortens a path must keep that margin, since flat chip timing can take
 4 to 6 ps of it.
+
+11 Metal-only ECO 2
+===================
+
+11.1 Drop-in for the spare-cell base
+------------------------------------
+
+``rhea_atu_eco2`` (release 1.4) is the spare-cell base of release 1.3.1
+with one change made in the metal and via masks alone:
+UNCORRECTABLE_LOCATION becomes write-one-to-clear ("Rhea-ATU metal-only
+ECO 2" and interface specification, section 8.1). Every cell, tap, tie
+and fill cell keeps its master, place and orientation, and the clock and
+supply wiring is that of the base. Outline, pins, LEF view (identical
+byte for byte to release 1.1's), constraints, clocks, modes, scan chains
+and every other register are those of the base and of release 1.1, so
+sections 2 to 10 hold unless this section says otherwise. Its views lie
+under build/eco2/views.
+
+11.2 Software
+-------------
+
+A read of UNCORRECTABLE_LOCATION no longer changes it. Software reads
+the register and, if valid (bit 0) is 1, logs the location and writes 1
+to bit 0, for instance by writing back the value read. If lost (bit 1)
+was 1, it reads again until valid reads 0, logging and clearing each
+location held meanwhile, and then writes 1 to bit 1. A write of bit 1
+while valid is 1 leaves lost set. After presetn, software reads the
+register again, because an abandoned write may or may not have taken
+effect; an abandoned read changes nothing. Drivers written for release
+1.1, which relied on the read to clear, see the same location again on
+the next read until they write the clear, and lost stays set until it
+is cleared with valid 0.
+
+11.3 Masks to spin
+------------------
+
+The change touches twelve masks, the routed vias V1 to V6 and the
+routing layers M2 to M7, as the per-layer comparison of the ECO's GDS
+with the base's gives. The base masks (front-end layers, V0 and M1) are
+unchanged: the base-mask comparison of section 10.3 passes on the ECO's
+DEF and GDS, and M1 (19/0) holds no changed shape. The changed shapes
+lie in 13 of the 320 DRC windows, around clusters 21 and 22 in the
+south of the channel between the third and fourth macro columns and on
+the rerouted nets up from there.
+
+11.4 Spare cells used and left
+------------------------------
+
+The ECO connects eight spare gates, listed below; every other spare is
+connected as section 10.2 states. The hand-off table of spares of the
+ECO level (``rhea_atu_spares.csv`` under build/eco2/views) carries a
+last column that names the role and gate of each used cell and marks
+the others free.
+
+=======================  =========  ========================================================
+Cell                     Gate       Role
+=======================  =========  ========================================================
+spare_c21_nor2x1_0       g1         write with write data bit 0
+spare_c21_nand2x1_0      g2         inverted valid clear, to the hold and clear of valid
+spare_c22_nor2x1_0       g3         write with write data bit 1
+spare_c22_and2x2_0       g4         lost write (address match and g3)
+spare_c22_nor2x1_1       g5         execute with valid 0
+spare_c22_aoi22x1_0      g6         lost kept (lost and no lost clear)
+spare_c22_invx2_0        g7         find of either bank
+spare_c22_ao22x1_0       g8         next state of lost
+=======================  =========  ========================================================
+
+Cluster 22 has no free NOR2, AND2, AOI22 or AO22 left. Measured again
+by the reserve check of the ECO level, the largest distance from a
+standard-cell row to a cluster with a free spare of each type is 15.1
+um in a straight line and 21.1 um along the axes for the INVx2, BUFx4,
+NAND2, OR2, OAI22, XOR2 and XNOR2 gates and the clk flops, as in the
+base, and 21.2 um and 29.1 um for the NOR2, AND2, AOI22 and AO22 gates.
+The pclk flops keep 12.3 um and 17.3 um. A later fix near the
+configuration unit that needs those four types therefore pays a leg of
+up to 29 um, against the 21 um that section 10.4 costs.

@@ -1101,3 +1101,18 @@ inside a cell's M1 leaves M1 unchanged, and one that reaches past it
 changes M1 and fails the comparison. The comparison passes on the base
 itself and was seen to fail on a DEF with one cell moved by a site and
 on a GDS with one cell moved by a site.
+
+14 Metal-only ECO 2
+===================
+
+ECO 2 (release 1.4, level ``rhea_atu_eco2``) makes UNCORRECTABLE_LOCATION
+write-one-to-clear on the signed-off layout of the base, in the metal
+and via masks alone. Its RTL difference, netlist patch, mapping onto
+spare cells, slack screen and estimates are given in "Rhea-ATU
+metal-only ECO 2". The patch takes eight spare gates of clusters 21 and
+22, moves two existing pins and changes the wiring of 24 nets; no cell
+is added, removed, moved or resized, fill is untouched, and the clock
+and supply wiring are those of the base. The base masks of section 13.6
+are unchanged, and the changed masks are V1 to V6 and M2 to M7. The
+levels of sections 1 to 13 are built and signed off unchanged, and their
+final layouts equal those of release 1.3.1.

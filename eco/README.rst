@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. README.rst  Functional ECO 1 of rhea_atu
+.. README.rst  Functional ECO 1 and metal-only ECO 2 of rhea_atu
 .. ------------------------------------------------------------------
 
-===========================
-Rhea-ATU functional ECO 1
-===========================
+===================================================
+Rhea-ATU functional ECO 1 and metal-only ECO 2
+===================================================
 
 1 Design
 ========
@@ -146,3 +146,146 @@ relation of section 8.1 of "Rhea-ATU interface specification" is not
 checked at the level of a cycle, since two APB accesses lie tens of clk
 cycles apart, and no run makes COUNT_UNCORRECTABLE saturate. The
 registers run makes no find, so copy 8 passes it and fails the ecc run.
+
+4 Metal-only ECO 2
+==================
+
+ECO 2 makes UNCORRECTABLE_LOCATION write-one-to-clear on the signed-off
+layout of the spare-cell base (release 1.3.1), in the metal and via
+masks alone, and makes release 1.4, level ``rhea_atu_eco2``. The change
+is specified in "Rhea-ATU interface specification", section 8.1, and
+planned in "Rhea-ATU metal-only ECO 2" (eco2.rst here). Its patches are
+applied after ECO 1's, so the sources of the released levels stay as
+they are. The files of the ECO are listed below.
+
+==========================  ==============================================================
+File                        Contents
+==========================  ==============================================================
+rhea_atu_eco2_rtl.patch     RTL change, after ECO 1's, for patch -p1
+rhea_atu_eco2_model.patch   Reference model change, for patch -p1
+rhea_atu_eco2_tb.patch      Testbench change, after ECO 1's, for patch -p1
+rhea_atu_eco2.json          Design description, naming the patched copies
+eco2.rst                    Plan: RTL difference, patch, mapping, slack screen, estimates
+eco2_patch.py               Netlist patch in the reserve's gate types, with the comparison
+                            of the patched cones against the resynthesized netlist
+eco2_layout.tcl             Metal-only layout stage on the base's routed database
+eco2_spef_filter.py         Base extraction without the changed nets, for the slack screen
+eco2_new_paths.tcl          Slack of the paths into the changed registers
+eco2_picture.py             Picture of the reconnections on the die
+eco2_drc_windows.py         DRC runs that checked each window with a changed shape
+eco2_mutants.py             Mutants of the new clear terms against the ECO 2 bench
+eco2.mk                     Make rules of the ECO, included by the Makefile
+==========================  ==============================================================
+
+5 ECO 2 build
+=============
+
+make copies rtl/, tb/ and the reference model under build/eco2/src and
+applies ECO 1's RTL and testbench patches and then ECO 2's RTL, model
+and testbench patches. The patched RTL is synthesized with the base's
+script and settings. ``eco2_patch.py`` finds the base nets that the
+patch reads on the base's routed netlist and checks the patch against
+the resynthesized cones, and make runs it once more with one patch
+input broken, which must fail. The layout stage maps the patch onto
+free spare gates, screens the slack, reconnects and routes the changed
+nets, and the base's scripts finish the database and write the views.
+The targets are given below.
+
+=======================  ===================================================================
+Target                   Result
+=======================  ===================================================================
+eco2                     The ECO's layout, its project checks, the metal-only checks and
+                         its views (builds the base first)
+eco2-bench               Lock, design and bench of the ECO in sign-off
+eco2-checks              Track share, clock tree, low-Vt share, GDS layers, scan shift,
+                         four-state reset and routed equivalence on the ECO's layout
+eco2-metal-checks        Clock and supply wiring, base masks, layer comparison with the
+                         changed windows, reserve with the used spares, LEF view against
+                         1.1's, the hand-off table of spares, each with its self-test
+eco2-layer-selftest      The layer comparison on a base copy with one M1 box added
+                         (must fail; five minutes)
+eco2-path-classes        Worst setup at SS and hold at FF by path class
+eco2-new-paths           Slack of the paths into the changed registers
+eco2-mutants             Seven mutants of the new clear terms against the ECO 2 bench
+eco2-signoff             Whole sign-off of the ECO, also run by make signoff
+eco2-release             Sign-off of the ECO under the release bars, also run by make release
+eco2-drc-draws           Ten further DRC draws and the table of the changed windows
+=======================  ===================================================================
+
+A layout run of the stage takes under a minute on ten threads and gives
+the same database on four and on ten threads.
+
+6 ECO 2 testbench
+=================
+
+The reference model holds a write-one-to-clear mode, off by default, so
+the 1.0 and ECO 1 benches compile and behave as before. In that mode a
+write applies its clears first and the finds after, a find never
+clears lost, and the read-clear function of ECO 1 fails if called. The
+testbench patch keeps the twelve runs and switches the mode on. Every
+check that relied on a clearing read now reads the register and clears
+it as software does: it writes back the value read and, if lost was
+read as 1, reads until valid is 0 and writes 2. The phases are given
+below.
+
+=================  ================================================================
+Run                Phases
+=================  ================================================================
+ecc                Two reads in a row with (valid, lost) of (1,0), (1,1) and (0,1);
+                   writes of 0, 1, 2 and 3 from each state that they act on; a
+                   find while (0,1) keeps lost; the software sequence of section 8.1
+                   with lost read as 0 and another word or the held word found
+                   between the read and the write-back, and with lost read as 1 and
+                   words found before and after the write-back; a read sweep of 13
+                   steps that fixes the edge at which the main domain takes an
+                   access, and six write sweeps of 8 steps (writes of 1, 2 and 3,
+                   each with valid 0 and 1), each step checked exactly against the
+                   model at that edge
+reset_main         valid and lost set before rst_n; the first access answered after
+                   it reads 0; a find after it is held with lost 0
+reset_apb          18 reads abandoned by presetn at 2 to 53 ns leave the location for
+                   the next read; 18 abandoned writes of 1, each taken or not; 9
+                   abandoned accesses to other registers; a write of 3 as the first
+                   access after presetn
+registers          Reset value, a write of ones, 0x164 listed
+Every other run    The register reads 0 at the end of a run without injected errors
+=================  ================================================================
+
+The read sweep measured the edge at -5 from the lookups' offset, with 4
+of 13 steps at it. Each write sweep put finds 0 to 3 at the write's
+edge once each (4 of 8 steps). Of the abandoned reads, 15 had been
+taken in the main domain and 3 had not, and all left the register as
+it was; each sweep and each presetn group fails if no step reaches its
+case. The twelve runs take 14.9 s of CPU in sign-off's Verilator build.
+Sign-off compiles the bench's main process, 12.5 MB of C++ in one file,
+in about 2,200 s, so the ECO 2 bench is not part of make test.
+
+Seen once each, on builds with sign-off's Verilator flags: the ECO 1
+bench fails on the ECO 2 RTL (ecc, first message "invalidate-all:
+UNCORRECTABLE_LOCATION reads 00421303, expected 00000000", the check
+after a read that was to clear, and reset_apb), and the ECO 2 bench
+fails on the release 1.1 RTL (ecc, "first find of the ecc run, read
+after the write-back: reads 00000000, expected 00000002", and reset_apb,
+"first access after presetn 2.0 ns into a read: reads 00000000,
+expected 00d31113").
+
+The mutants of ``make eco2-mutants`` and the run that caught each are
+given below; the unmutated RTL passes every run, and none survives.
+
+==================  ==============================================  ===========
+Mutant              Change                                          Caught by
+==================  ==============================================  ===========
+valid_any_write     valid clear without write data bit 0            ecc
+lost_any_valid      lost clear without valid low                    ecc
+lost_any_bit        lost clear without write data bit 1             ecc
+find_clears_lost    a find with valid 0 clears lost                 ecc
+read_clears         a read clears the register again                ecc
+bit0_clears_lost    bit 0 clears lost too                           ecc
+find_before_clear   a find at a write's edge acts before the clears  ecc
+==================  ==============================================  ===========
+
+The race sweeps use one bank and no find of several words in one
+cycle, so "setting lost wins over clearing it" is checked only where a
+write of 2 or 3 meets a find of another word while valid is 1, and
+through the valid-0 sweeps with single finds. Reads and writes are taken
+to be taken at the same edge, the one the read sweep measures.
