@@ -47,6 +47,22 @@ rhea_atu_eco1,setup_slack_ns,0.027515
 rhea_atu_eco1,synth_cells,44104
 rhea_atu_eco1,timed_endpoints,43430
 rhea_atu_eco1,wire_length_um,583716
+rhea_atu_eco2,bench_hit_latency_cycles,9
+rhea_atu_eco2,bench_miss_rate,0.0245
+rhea_atu_eco2,bench_translations_per_cycle,1.765
+rhea_atu_eco2,cell_area_um2,9564.64
+rhea_atu_eco2,core_area_um2,29827
+rhea_atu_eco2,die_area_um2,30581
+rhea_atu_eco2,excepted_endpoints,328
+rhea_atu_eco2,exceptions,12
+rhea_atu_eco2,hold_slack_ns,0.014203
+rhea_atu_eco2,max_delays_ns,10.941
+rhea_atu_eco2,period_ns,0.941
+rhea_atu_eco2,power_mw,77.7491
+rhea_atu_eco2,setup_slack_ns,0.031071
+rhea_atu_eco2,synth_cells,44773
+rhea_atu_eco2,timed_endpoints,43690
+rhea_atu_eco2,wire_length_um,583548
 rhea_atu_spare,bench_hit_latency_cycles,9
 rhea_atu_spare,bench_miss_rate,0.0245
 rhea_atu_spare,bench_translations_per_cycle,1.765
