@@ -16,7 +16,7 @@ hand, and the plan was corrected before any RTL was written. A second
 review covered migration, reset, epoch counting, fill precedence and
 the power grid once the interface specification had been written, and
 a third review covered functional ECO 1, a fourth the 1.12 GHz
-grade and a fifth the spare-cell base. Each row below names the test
+grade, a fifth the spare-cell base and a sixth the metal-only ECO 2. Each row below names the test
 or run that keeps the fix in place. Severity
 is serious where the case gives a wrong result, a loss or a missed
 limit, and moderate where it costs performance or a margin.
@@ -616,7 +616,115 @@ place. The runs are those of the run table (runs 30 to 43).
      - Sign-off size on the synthesized netlist without spares; block
        specification, section 13.4.
 
-7 Found sound
+7 Review of the metal-only ECO 2
+================================
+
+The plan of ECO 2 ("Rhea-ATU metal-only ECO 2" and the interface
+specification's section 8.1 from ECO 2 on) was reviewed before the
+patch was made, by reading, for faults in ordinary operation, at resets
+and races, and against the checks and budgets of a metal-only change.
+The findings F1 to F7 and their fixes are as follows. The runs are
+those of the run table (runs 44 to 47).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Valid 1 and lost 1 are read, word B is found before the write-back
+       (lost stays 1), and the write-back of 0x3 clears valid and lost,
+       so B is neither held nor flagged. With lost cleared by a plain
+       bit-1 term, a find at the edge of a 0x2 write is lost as well.
+     - serious
+     - A bit-1 write clears lost only at an edge at which valid is 0. At
+       a find and a write at one edge the clears act first and the find
+       acts on the result, and setting lost wins. Software clears valid
+       first, then lost once valid reads 0.
+     - ECO 2 bench: the software sequence with a find between the read
+       and the write-back (lost read as 0 and as 1), and the race sweep
+       around writes of 1, 2 and 3 with valid 0 and 1 (eco/README.rst,
+       section 6); sign-off bench of ``rhea_atu_eco2`` in runs 44 and 46.
+   * - F2
+     - A clear path at +65 ps in the base passes a "52 to 61 ps" screen
+       and ends at +4 to +13 ps, under the +27.5 ps floor. Two gates in
+       series on the lost clear, longer legs once the nearest cluster's
+       only AND2 or AO22 is taken, and 14 loads on the valid clear make
+       it worse.
+     - serious
+     - Before routing, the setup slack at SS of the changed registers
+       through each input of the patch is timed with the spares at their
+       real legs and loads, against +27.5 ps; each group takes the
+       nearest cluster with its gates free; computed and measured
+       slack are recorded.
+     - The slack screen and the table of used spares of the layout stage
+       (worst input +152.8 ps computed, +150.8 ps measured, run 44);
+       sign-off slack of ``rhea_atu_eco2`` in runs 44 and 46; the
+       new-path report.
+   * - F3
+     - A spare BUFx4 used for a repair is not in the mapping table: the
+       reserve check fails on its untied input, or, if waived, the
+       hand-off shows it free and a later fix disconnects it. The
+       distance "to a complete cluster" is wrong once a cluster gives up
+       its only AND2.
+     - serious
+     - One table of every spare that the ECO connects, for the patch or
+       a repair, with its role, drives the reserve check and the hand-off
+       marks; the distance to a cluster with a free spare of each type is
+       measured again.
+     - The reserve check of the ECO level with ``--used`` (seen to fail
+       on a row whose pin stays tied and on a used spare with no row);
+       the hand-off table of spares with its used column; the distance
+       figures of integration notes, section 11.
+   * - F4
+     - Changing the reference model in place changes what the benches of
+       four released levels compile, so their verdicts rest on a new
+       setting's default and the model lock fails.
+     - serious
+     - The model change is a patch in eco/, applied to a copy with the
+       testbench patch; the shared model stays unchanged and locked.
+     - Sign-off lock of every level and the earlier benches in the
+       release run (run 46).
+   * - F5
+     - Writing back "the value read" clears the right bits only if valid
+       and lost are bits 0 and 1 of the read value.
+     - minor
+     - The plan and the interface specification, section 8.1, state that
+       they are.
+     - ECO 2 bench: the write-back of the value read in the software
+       sequence.
+   * - F6
+     - The router may move clock root and trunk wires near the patch
+       while the clock tree is kept in cells only.
+     - minor
+     - Clock and supply wiring stay unchanged; the stage reports every
+       clock or supply net whose wiring differs from the base, which
+       must be none.
+     - The wiring comparison of the ECO level (1,172 clock nets and both
+       supply nets unchanged, 24 signal nets rerouted, run 44; seen to
+       fail on one clock segment moved); sign-off frozen clock_tree and
+       clocks.
+   * - F7
+     - Windows where only a tie connection was removed hold no "changed
+       wire", and draws alone do not make sure that every changed window
+       is checked.
+     - minor
+     - The windows are taken from the per-layer GDS comparison with the
+       base, removed shapes included, and every one is checked by the
+       deck; any left unchecked is listed.
+     - The layer comparison (13 of 320 windows, run 44) and the DRC
+       windows record of the ECO: all 13 checked by the deck over the
+       release sample and sixteen draws (runs 45 and 46).
+
+The bit positions of F5 were checked against the interface
+specification of release 1.1: valid is bit 0 and lost bit 1 of the
+value read.
+
+8 Found sound
 =============
 
 The reviews also recomputed the following and found them correct:

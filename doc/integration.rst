@@ -830,7 +830,11 @@ supply wiring is that of the base. Outline, pins, LEF view (identical
 byte for byte to release 1.1's), constraints, clocks, modes, scan chains
 and every other register are those of the base and of release 1.1, so
 sections 2 to 10 hold unless this section says otherwise. Its views lie
-under build/eco2/views.
+under build/eco2/views. The sign-off command passes every check of this
+level but one: its frozen item layer/M1 counts the VIA12 placed on or
+taken off M1 pins as M1 changes, so the level fails the release bars
+(run 46) although the M1 mask is unchanged; the project's base-mask and
+per-layer comparisons stand in for that item.
 
 11.2 Software
 -------------
@@ -857,7 +861,9 @@ unchanged: the base-mask comparison of section 10.3 passes on the ECO's
 DEF and GDS, and M1 (19/0) holds no changed shape. The changed shapes
 lie in 13 of the 320 DRC windows, around clusters 21 and 22 in the
 south of the channel between the third and fourth macro columns and on
-the rerouted nets up from there.
+the rerouted nets up from there. The sign-off DRC deck checked all 13,
+over the release run's sample and sixteen further draws (runs 45 and
+46), and found nothing.
 
 11.4 Spare cells used and left
 ------------------------------

@@ -60,6 +60,10 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 41     c97e11d  base checks      +23.7     0         +14.9      339       0      15,196
 42     c97e11d  make release     +34.0     0         +14.2      339       0      15,196
 43     c97e11d  CI (make test)   \-        \-        \-         \-        \-     15,196
+44     46191fa  ECO 2 --record   +31.1     0         +14.2      \-        0      15,196
+45     95e4bfe  ECO 2 DRC draws  \-        \-        \-         \-        0      15,196
+46     95e4bfe  make release     +31.1     0         +14.2      \-        0      15,196
+47     95e4bfe  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -158,3 +162,13 @@ the routed design of release 1.3's base; run 40 the whole sign-off with
 build; run 41 the path classes of the same layout in the project's
 extraction (whole design, hold at FF on the scan links); run 42 is
 ``make release`` on a clean clone, and run 43 ``.ci/run``.
+
+Runs 44 to 47 are release 1.4, the metal-only ECO 2 ``rhea_atu_eco2``
+on the base, recorded in ``2026-12-24-eco2-release-1.4.rst``; their
+figures are the ECO's, and its area that of the base's synthesized
+netlist, which the ECO keeps. The ECO routes its changed nets
+incrementally, so no global-route overflow is measured. Run 44 is the
+ECO's layout built by make and its whole sign-off with ``--record``,
+run 45 ten seeded DRC draws on the same layout rebuilt at 95e4bfe
+(sources equal to 46191fa's), run 46 ``make release`` on a clean clone
+of 95e4bfe, and run 47 ``.ci/run`` at 95e4bfe.

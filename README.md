@@ -11,6 +11,68 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
+**Release 1.4** is tag `rhea_atu-1.4`, the commit that records run 46:
+`make release` on a clean clone of commit 95e4bfe; the tagged commit
+adds records and documents only
+(`runs/2026-12-24-eco2-release-1.4.rst`). It adds the fifth level,
+`rhea_atu_eco2`, the **metal-only ECO 2** (`eco/eco2.rst`, integration
+notes section 11): UNCORRECTABLE_LOCATION becomes write-one-to-clear
+(interface specification, section 8.1), so a read that presetn abandons
+no longer loses the location. The change is made on the signed-off
+spare-cell base of release 1.3.1 with eight of its spare gates (clusters
+21 and 22), two moved pins and 24 rerouted nets; no cell is added,
+removed, moved or resized, fill is untouched, and the clock and supply
+wiring are the base's. The masks to spin are V1 to V6 and M2 to M7.
+Run 46 gave SIGNOFF PASS under the release bars at `rhea_atu`,
+`rhea_atu_eco1`, `rhea_atu_1120` and `rhea_atu_spare` with nothing
+listed, and their final DEFs equal run 42's byte for byte. At
+`rhea_atu_eco2` it gave **SIGNOFF FAIL**: 29 checks passed, and the
+only failure is the frozen item layer/M1, which `signoff/pending` lists
+as a `tool:` row (the release bars count a listed item as failed). The
+ECO level is therefore not signed off by the command; the project's
+own metal-only checks stand in for that one item (the table below and
+the Open list).
+
+| ECO 2 target | Limit, goal or aim | rhea_atu_eco2 (run 46; run 44 equal) |
+|---|---|---|
+| Setup WNS func, SS / TT / FF | >= 0; aim: no lower than 1.1's +27.5 ps at SS | +31.1 / +147.8 / +205.2 ps; aim met |
+| Hold WNS func, SS / TT / FF | >= 0; aim: 10 ps at FF | +28.9 / +22.2 / +14.2 ps |
+| Setup WNS shift, SS | >= 0 | +686.5 ps |
+| New paths into the 15 changed registers, setup SS / hold FF | stated | +178.8 / +27.4 ps on the release run's parasitics; +150.8 / +28.2 ps in the project's extraction |
+| Slack screen, each patch input at SS | +27.5 ps with the spares in series | worst +152.8 ps computed, +150.8 ps measured |
+| Conflict-free hit latency; translations per cycle | <= 10 cycles; >= 1.4 | 9; 1.765, unchanged |
+| Cells added, removed, resized, moved (goals) | 0 each | 0, 0, 0, 0 |
+| Nets rerouted (goal, from the plan's estimate) | <= 40 | 24 (23 of the patch, one neighbour) |
+| Frozen ports, pins, pin order, outline, clock tree, base_layers | unchanged | unchanged |
+| Frozen layer M1 | unchanged | fails the release bars, a `tool:` row in `signoff/pending`: 20 VIA12 placed or removed on M1 pins count as M1 changes; the M1 mask (GDS 19/0) is unchanged (own checks below); tried again in this session's runs 45 and 46, same result |
+| Base-mask comparison against the base's reference (own check) | pass | pass, 0 differences |
+| Changed GDS layers (own check) | none below V1 | 12: V1 to V6, M2 to M7; 13 of 320 DRC windows |
+| Clock and supply wiring against the base (own check) | unchanged | 1,172 clock nets and VDD, VSS unchanged |
+| Reserve with the used spares (own check) | pass | pass: 8 used as their rows, 1,057 as the pin rule |
+| Distance to a cluster with a free spare of each type | stated | 15.1 / 21.1 um (as the base), 21.2 / 29.1 um for NOR2, AND2, AOI22, AO22 |
+| LEF view against 1.1's | identical | identical byte for byte |
+| Clock latency / skew / port skew; IR; power | 350 / 80 / 47.05 ps; 3 %; estimate | 262.4 / 46.2 / 30.6 ps; 1.75 / 1.80 %; 77.75 mW |
+| Lines / branches; mutants all / control; gatesim | 90 %; 85 / 70 % | 96.8 / 96.2 %; 29 of 30 / 19 of 20; 24 of 24 |
+| Mutants of the new clear terms (own script) | each caught | 7 of 7 caught |
+| DRC windows with a change checked by the deck | all | 13 of 13, by 16 further draws (the release sample held none of them; runs 45 and 46, `runs/2026-12-24-eco2-drc-windows.txt`) |
+
+Run 44 is the ECO's layout built by make at 46191fa's sources and its
+whole sign-off with `--record` (SIGNOFF OPEN, 28 passed, frozen
+layer/M1 open as the tool row); run 46 rebuilt the same layout (final
+DEF sha256 33a36e9c...) and gave the same figures, with the committed
+testbench patch in its bench, coverage and mutants. The worst setup
+path at SS, `fill_rsp_vnode[16]` into miss-queue state, is the base's
+worst path too: +31.1 ps against +34.0 ps. Every input-port path lost
+2.9 to 3.0 ps, while the five worst register-to-register paths of the
+report kept their slack: the port
+budgets count from a register at the mean clock arrival, and that
+reference moved from a register at 283.3 ps to one at 286.3 ps. The
+ECO's rerouted wires changed the extraction of 37 clock nets by up to
+0.26 fF; why the reference moved was not found (run record, section
+6).
+
+![ECO 2's spare cells (red) and rerouted nets (blue) on the die](doc/images/rhea_atu_eco2_reconnections.png)
+
 **Release 1.3.1** is tag `rhea_atu-1.3.1`, the commit that records
 run 42: `make release` on a clean clone of commit c97e11d; the tagged
 commit adds records and documents only
@@ -244,10 +306,30 @@ hold its changes.
 - The base's global routes that detailed routing started from overflow
   on 339 gcell edges (341 tracks) against the derated capacity (plan 0), none
   short of real tracks; detailed routing ended with no DRC marker.
-- The base-mask comparison of a later fix, and sign-off's frozen check
-  of kind base_layers against the base, have not been run: no fix
-  exists yet. The comparison was seen to pass on the base and to fail on
-  one cell moved in the DEF and in the GDS.
+- ECO 2: sign-off's frozen item layer/M1 stays open as a `tool:` row
+  of `signoff/pending`, so `rhea_atu_eco2` gives SIGNOFF OPEN in a
+  whole run and SIGNOFF FAIL under the release bars (run 46, 29
+  passed), and release 1.4 is not signed off by the command at that
+  level. The item was run again in this session with the same version
+  of the command (runs 45 and 46) and gave the same 20 changes. It counts each VIA12 that
+  the ECO places on or takes off a cell's M1 pin (20 of them) as an M1
+  change, although the via's M1 enclosure lies inside the pin; no change
+  that reconnects an M1 pin can pass it. The project's base-mask
+  comparison (base layers, V0 and M1 merged: 0 differences), the
+  per-layer GDS comparison (M1 19/0 unchanged) and sign-off's own
+  frozen base_layers item (0 changes) stand in.
+- ECO 2: the bench's race sweeps use one bank and single finds, so
+  "setting lost wins over clearing it" is checked only where a write of
+  2 or 3 meets a find of another word while valid is 1. The sweeps take
+  reads and writes to be taken at the same clk edge, which the read
+  sweep measures (`eco/README.rst`, section 6).
+- ECO 2: sign-off compiles the ECO bench's main process, 12.5 MB of C++
+  in one file, in about 2,200 s, so `make test` leaves the ECO 2 bench
+  out and each sign-off of the ECO level takes over an hour.
+- ECO 2 takes the only NOR2 pair, AND2, AOI22 and AO22 of cluster 22;
+  the largest distance to a cluster with a free spare of those types
+  rises from 15.1 / 21.1 um to 21.2 / 29.1 um (integration notes,
+  section 11.4).
 - On the base's layout sign-off's DRC deck checked 211 of the 320
   windows over its release run, its whole run and ten further draws
   (run 41, `runs/2026-12-24-spare-drc-windows.txt`); the other 109 were
@@ -304,10 +386,12 @@ hold its changes.
   from, reads about 10 ps more pessimistic at SS than the sign-off
   command's (worst setup +18.5 against +27.5 ps), so the views err on
   the safe side.
-- An APB read of UNCORRECTABLE_LOCATION that presetn abandons may have
-  cleared it, so that location is lost to software. The interface
-  specification states this (sections 8.1 and 10); the handshake of 1.0
-  cannot tell an abandoned read from a finished one.
+- In releases 1.1 to 1.3.1 (levels `rhea_atu_eco1`, `rhea_atu_1120`
+  and `rhea_atu_spare`) an APB read of UNCORRECTABLE_LOCATION that
+  presetn abandons may have cleared it, so that location is lost to
+  software (interface specification, sections 8.1 and 10). ECO 2
+  (`rhea_atu_eco2`, release 1.4) closes this: a read no longer clears,
+  and the bench shows 18 abandoned reads leaving the location.
 - The hold margin inside the block is 6.2 ps at FF on a scan link, as in
   release 1.0; flat timing at the top that reads 4 to 6 ps worse inside
   a block leaves little of it (`doc/integration.rst`, section 1.2).
@@ -334,30 +418,40 @@ placed DEF, and the start-edge sweep of the migration run with its
 self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
 testbench README section 5.1), and for the spare-cell base its lock and
 design check and the check that its patched sources equal the ECO's:
-24 min 34 s from a clean clone of c97e11d with an
-empty HOME, four threads on five cores beside the release run (run 43;
-23 min 6 s at f59c7bf in run 38), and 13 min 16 s for
+22 min 11 s from a clean clone of 95e4bfe with an empty HOME, four
+threads on five cores beside the release run (run 47; 24 min 34 s at
+c97e11d in run 43), and 13 min 16 s for
 release 1.2.1's test set on an idle machine with three jobs of 8
 threads (run 27). `make place`, `make route` and `make final`
 take release 1.0 further, and `make` builds the hand-off views of
-release 1.0, the ECO, the grade and the spare-cell base with their
-manifests (`make spare` for the base alone). `make signoff`
-rebuilds release 1.0, the ECO, the grade and the spare-cell base, runs
-the project's checks on the four layouts (for the base also the
-reserve check, the base-mask reference, the spare-cell table, the LEF
-comparison with 1.1 and the fix cost, each with its self-test where it
-judges) and the whole sign-off of the four configurations. `make
-release` does the same under the sign-off command's release bars and
-runs the protocol models (`make model`, needs rumur) with it: 2 h 23 min
-from empty with three jobs of 10 threads on 15 cores (run 42, beside
-CI and DRC draws). The whole, release and DRC sign-off runs
+release 1.0, the ECO, the grade, the spare-cell base and ECO 2 with
+their manifests (`make spare` and `make eco2` for one level alone).
+`make signoff` rebuilds the five levels, runs the project's checks on
+the five layouts (for the base also the reserve check, the base-mask
+reference, the spare-cell table, the LEF comparison with 1.1 and the
+fix cost; for ECO 2 the netlist patch with its comparison against the
+resynthesized cones, the clock and supply wiring, the base-mask
+comparison, the layer comparison, the reserve check with the used
+spares, the LEF comparison and the marked spare-cell table; each with
+its self-test where it judges) and the whole sign-off of the five
+configurations. `make release` does the same under the sign-off
+command's release bars and runs the protocol models (`make model`,
+needs rumur) with it: 3 h 17 min from empty with three jobs of 10
+threads on 15 cores (run 46, beside DRC draws of four threads). Where
+a level fails, make stops after its verdict, so the ECO level's
+pin-current and new-path reports on the release parasitics were run by
+hand in run 46. `make eco2-mutants` runs the seven
+mutants of ECO 2's clear terms against its bench, and `make
+eco2-layer-selftest` the layer comparison on a base copy with one M1
+box added. The whole, release and DRC sign-off runs
 take a lock in the build folder and run one at a time, because three
 side by side ran the 47 GB machine out of memory (run 18). `make
 congestion`, `make path-classes`, `make eco1-path-classes`, `make
 eco1-new-paths` and `make pin-current` give the routing, timing and
 supply figures of the records, and `make drc-draws`, `make
 eco1-drc-draws` and `make grade-drc-draws` further DRC
-windows (`make spare-drc-draws` for the base). Everything is rebuilt
+windows (`make spare-drc-draws` for the base, `make eco2-drc-draws` for
+ECO 2). Everything is rebuilt
 from the committed files into `build/`.
 
 ## Tools
@@ -365,7 +459,7 @@ from the committed files into `build/`.
 Required: the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (with their
 versions and the step each runs), OpenROAD, KLayout with its Python
-module, Verilator, Tcl with tcllib, flock (util-linux), and rumur
+module, Verilator, Tcl with tcllib, flock (util-linux), and rumur (Debian package `rumur`)
 for `make model`.
 
 ## Contents
@@ -374,7 +468,7 @@ for `make model`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `rtl/`, `sram/` | RTL of release 1.0 and the SRAM behavioral models |
-| `eco/` | functional ECO 1: RTL and testbench patches, netlist and layout patch scripts |
+| `eco/` | functional ECO 1 and metal-only ECO 2: RTL, model and testbench patches, netlist and layout patch scripts, ECO 2 plan |
 | `grade/` | the 1.12 GHz grade: make include, settings, pin table of the 1.1 layout |
 | `spare/` | the spare-cell base: make include, settings, design description, reserve picture |
 | `model/`, `tb/` | reference model, Murphi models, testbench |
