@@ -484,7 +484,7 @@ ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floo
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target kit-check function ci-flow equiv early \
 	    eco1-bench grade-same-sources grade-design grade-early start-edge-sweep start-edge-selftest \
-	    spare-same-sources spare-design
+	    spare-same-sources spare-design eco2-design
 
 # ------------------------------------------------------------------
 # Protocol models

@@ -197,6 +197,7 @@ Target                   Result
 eco2                     The ECO's layout, its project checks, the metal-only checks and
                          its views (builds the base first)
 eco2-bench               Lock, design and bench of the ECO in sign-off
+eco2-design              Lock and design of the ECO in sign-off, run by make test
 eco2-checks              Track share, clock tree, low-Vt share, GDS layers, scan shift,
                          four-state reset and routed equivalence on the ECO's layout
 eco2-metal-checks        Clock and supply wiring, base masks, layer comparison with the
@@ -258,7 +259,8 @@ taken in the main domain and 3 had not, and all left the register as
 it was; each sweep and each presetn group fails if no step reaches its
 case. The twelve runs take 14.9 s of CPU in sign-off's Verilator build.
 Sign-off compiles the bench's main process, 12.5 MB of C++ in one file,
-in about 2,200 s, so the ECO 2 bench is not part of make test.
+in about 2,200 s, so the ECO 2 bench is not part of make test; its
+lock and design check is (``make eco2-design``, 29 s on two threads).
 
 Seen once each, on builds with sign-off's Verilator flags: the ECO 1
 bench fails on the ECO 2 RTL (ecc, first message "invalidate-all:
@@ -272,17 +274,17 @@ expected 00d31113").
 The mutants of ``make eco2-mutants`` and the run that caught each are
 given below; the unmutated RTL passes every run, and none survives.
 
-==================  ==============================================  ===========
-Mutant              Change                                          Caught by
-==================  ==============================================  ===========
-valid_any_write     valid clear without write data bit 0            ecc
-lost_any_valid      lost clear without valid low                    ecc
-lost_any_bit        lost clear without write data bit 1             ecc
-find_clears_lost    a find with valid 0 clears lost                 ecc
-read_clears         a read clears the register again                ecc
-bit0_clears_lost    bit 0 clears lost too                           ecc
+==================  ===============================================  ===========
+Mutant              Change                                           Caught by
+==================  ===============================================  ===========
+valid_any_write     valid clear without write data bit 0             ecc
+lost_any_valid      lost clear without valid low                     ecc
+lost_any_bit        lost clear without write data bit 1              ecc
+find_clears_lost    a find with valid 0 clears lost                  ecc
+read_clears         a read clears the register again                 ecc
+bit0_clears_lost    bit 0 clears lost too                            ecc
 find_before_clear   a find at a write's edge acts before the clears  ecc
-==================  ==============================================  ===========
+==================  ===============================================  ===========
 
 The race sweeps use one bank and no find of several words in one
 cycle, so "setting lost wins over clearing it" is checked only where a

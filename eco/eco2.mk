@@ -8,7 +8,7 @@
 # patches applied to copies after ECO 1's, so the sources of the earlier
 # levels stay as they are.
 
-.PHONY: eco2 eco2-src eco2-synth eco2-bench eco2-layout eco2-final eco2-checks eco2-metal-checks eco2-views \
+.PHONY: eco2 eco2-src eco2-synth eco2-bench eco2-design eco2-layout eco2-final eco2-checks eco2-metal-checks eco2-views \
         eco2-path-classes eco2-new-paths eco2-signoff eco2-release eco2-drc-draws eco2-build eco2-signoff-build \
         eco2-release-build eco2-layer-selftest
 
@@ -78,6 +78,17 @@ $(ECO2_NETLIST): $(STAMP_DIR)/eco2_synth
 # ------------------------------------------------------------------
 # The bench run needs only the patched sources and goes into CI.
 eco2-bench: $(SIGNOFF_DIR)/eco2_bench.verdict
+
+# Lock and design alone, for make test: sign-off compiles the bench's
+# main process in about 2,200 s, which CI cannot take.
+eco2-design: $(SIGNOFF_DIR)/eco2_design.verdict
+
+$(SIGNOFF_DIR)/eco2_design.verdict: $(STAMP_DIR)/eco2_bench
+	@mkdir -p $(SIGNOFF_DIR)
+	$(PIN) $(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only lock,design \
+	    --out $(SIGNOFF_DIR)/eco2_design 2>&1 | tee $(SIGNOFF_DIR)/eco2_design.log
+	@$(call signoff_verdict,$(SIGNOFF_DIR)/eco2_design/report.json,PARTIAL) > $@ || { cat $@; exit 1; }
+	@cat $@
 
 $(STAMP_DIR)/eco2_bench: $(ECO2_SRC)/applied.txt $(ECO2_JSON) model/rhea_atu_model_pkg.sv $(wildcard sram/*.sv) \
                          $(SIGNOFF_FILES) FORCE

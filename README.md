@@ -325,7 +325,8 @@ hold its changes.
   sweep measures (`eco/README.rst`, section 6).
 - ECO 2: sign-off compiles the ECO bench's main process, 12.5 MB of C++
   in one file, in about 2,200 s, so `make test` leaves the ECO 2 bench
-  out and each sign-off of the ECO level takes over an hour.
+  out (it runs the ECO's lock and design check) and each sign-off of
+  the ECO level takes over an hour.
 - ECO 2 takes the only NOR2 pair, AND2, AOI22 and AO22 of cluster 22;
   the largest distance to a cluster with a free spare of those types
   rises from 15.1 / 21.1 um to 21.2 / 29.1 um (integration notes,
@@ -417,8 +418,10 @@ grade's RTL and testbench), `signoff run --early` on the grade's
 placed DEF, and the start-edge sweep of the migration run with its
 self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
 testbench README section 5.1), and for the spare-cell base its lock and
-design check and the check that its patched sources equal the ECO's:
-22 min 11 s from a clean clone of 95e4bfe with an empty HOME, four
+design check and the check that its patched sources equal the ECO's,
+and for ECO 2 its lock and design check (`make eco2-design`, on the
+sources patched after ECO 1's; its bench is left out, see Open):
+22 min 11 s for the test set without ECO 2's check from a clean clone of 95e4bfe with an empty HOME, four
 threads on five cores beside the release run (run 47; 24 min 34 s at
 c97e11d in run 43), and 13 min 16 s for
 release 1.2.1's test set on an idle machine with three jobs of 8
