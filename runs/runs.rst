@@ -64,6 +64,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 45     95e4bfe  ECO 2 DRC draws  \-        \-        \-         \-        0      15,196
 46     95e4bfe  make release     +31.1     0         +14.2      \-        0      15,196
 47     95e4bfe  CI (make test)   \-        \-        \-         \-        \-     15,196
+48     f3ce016  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -172,3 +173,9 @@ ECO's layout built by make and its whole sign-off with ``--record``,
 run 45 ten seeded DRC draws on the same layout rebuilt at 95e4bfe
 (sources equal to 46191fa's), run 46 ``make release`` on a clean clone
 of 95e4bfe, and run 47 ``.ci/run`` at 95e4bfe.
+
+Run 48 is ``.ci/run`` on a clean clone of f3ce016, the commit after
+release 1.4 that adds ECO 2's lock and design check to ``make test``:
+``env -i`` with an empty HOME, eight threads on cores 0 to 7 of an
+otherwise idle machine, exit 0 after 827 s; the ECO level's check read
+"PASS design 14 of 14 items passed".

@@ -421,7 +421,9 @@ testbench README section 5.1), and for the spare-cell base its lock and
 design check and the check that its patched sources equal the ECO's,
 and for ECO 2 its lock and design check (`make eco2-design`, on the
 sources patched after ECO 1's; its bench is left out, see Open):
-22 min 11 s for the test set without ECO 2's check from a clean clone of 95e4bfe with an empty HOME, four
+13 min 47 s from a clean clone of f3ce016 with an empty HOME, eight
+threads on an otherwise idle machine (run 48), and 22 min 11 s for the
+test set without ECO 2's check from a clean clone of 95e4bfe with an empty HOME, four
 threads on five cores beside the release run (run 47; 24 min 34 s at
 c97e11d in run 43), and 13 min 16 s for
 release 1.2.1's test set on an idle machine with three jobs of 8
