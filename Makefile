@@ -60,7 +60,7 @@ SIGNOFF_ONE_AT_A_TIME := flock build/.signoff.lock
 
 export FLOW_HOME KIT_DIR FLOW_DIR NETLIST FUNC_SDC THREADS PLACE_FROM
 
-all: views eco1 grade spare eco2
+all: views eco1 grade spare eco2 eco3
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -415,7 +415,7 @@ $(SIGNOFF_DIR)/early.verdict: $(STAMP_DIR)/early
 
 # The whole run needs the finished layout, and the project's own checks
 # of the layout and netlist run with it.
-signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict grade-signoff spare-signoff eco2-signoff
+signoff: $(SIGNOFF_DIR)/whole.verdict $(SIGNOFF_DIR)/eco1_whole.verdict grade-signoff spare-signoff eco2-signoff eco3-signoff
 
 $(STAMP_DIR)/whole: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) \
                     $(BENCH_FILES) $(SIGNOFF_FILES) $(SDC_FILES) $(SDC_HELPER) $(KIT_FILES) FORCE
@@ -433,7 +433,7 @@ $(SIGNOFF_DIR)/whole.verdict: $(STAMP_DIR)/whole | place floorplan-selftest fina
 # nothing may stand open, and the protocol models and every project
 # check run with it.
 RELEASE_VERDICTS ?= PASS
-release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release spare-release eco2-release
+release: $(SIGNOFF_DIR)/release.verdict $(SIGNOFF_DIR)/eco1_release.verdict grade-release spare-release eco2-release eco3-release
 
 $(SIGNOFF_DIR)/release.verdict: $(STAMP_DIR)/whole | place floorplan-selftest final route congestion views \
                                                 path-classes scan-shift scan-selftest reset-x reset-selftest equiv-routed model
@@ -480,11 +480,12 @@ ci-flow: synth $(PLACED_CI).odb $(REPORT_DIR)/track_share.txt $(REPORT_DIR)/floo
 # flow. The grade adds its lock and design, the check that its sources
 # are the ECO's, its early run on its own placement, and the start-edge
 # sweep of the migration run with its self-test. The spare-cell base adds
-# its lock and design and the check that its sources are the ECO's.
+# its lock and design and the check that its sources are the ECO's, and
+# ECO 2 and ECO 3 their lock and design.
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=target kit-check function ci-flow equiv early \
 	    eco1-bench grade-same-sources grade-design grade-early start-edge-sweep start-edge-selftest \
-	    spare-same-sources spare-design eco2-design
+	    spare-same-sources spare-design eco2-design eco3-design
 
 # ------------------------------------------------------------------
 # Protocol models
@@ -711,6 +712,11 @@ include spare/spare.mk
 # Metal-only ECO 2 on the spare-cell base
 # ------------------------------------------------------------------
 include eco/eco2.mk
+
+# ------------------------------------------------------------------
+# Functional ECO 3 on release 1.4
+# ------------------------------------------------------------------
+include eco/eco3.mk
 
 # ------------------------------------------------------------------
 # Clean

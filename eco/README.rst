@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. README.rst  Functional ECO 1 and metal-only ECO 2 of rhea_atu
+.. README.rst  ECOs 1 to 3 of rhea_atu
 .. ------------------------------------------------------------------
 
-===================================================
-Rhea-ATU functional ECO 1 and metal-only ECO 2
-===================================================
+======================================================================
+Rhea-ATU functional ECO 1, metal-only ECO 2 and functional ECO 3
+======================================================================
 
 1 Design
 ========
@@ -291,3 +291,108 @@ cycle, so "setting lost wins over clearing it" is checked only where a
 write of 2 or 3 meets a find of another word while valid is 1, and
 through the valid-0 sweeps with single finds. Reads and writes are taken
 to be taken at the same edge, the one the read sweep measures.
+
+7 Functional ECO 3
+==================
+
+ECO 3 clears the forced scrub read in the cycle after each scrub grant,
+so that a SCRUB_INTERVAL of 1 acts as 2, and times scan_en in the scan
+mode, on the routed database of release 1.4. It makes level
+``rhea_atu_eco3``. The change is specified in "Rhea-ATU interface
+specification", sections 5 and 9, and planned in "Rhea-ATU functional
+ECO 3" (eco3.rst here). Its patches are applied after ECO 2's. The
+files of the ECO are listed below.
+
+==============================  ==============================================================
+File                            Contents
+==============================  ==============================================================
+rhea_atu_eco3_rtl.patch         RTL change, after ECO 2's, for patch -p1
+rhea_atu_eco3_tb.patch          Testbench change, after ECO 2's, for patch -p1
+rhea_atu_eco3.json              Design description, naming the patched copies and the scan
+                                mode constraints of the ECO
+eco3.rst                        Plan: RTL difference, choice of layout, patch, estimates
+eco3_layout.tcl                 Layout stage on release 1.4's routed database
+eco3.mk                         Make rules of the ECO, included by the Makefile
+==============================  ==============================================================
+
+The scan mode constraints of the ECO are
+``constraints/rhea_atu_eco3_shift.sdc``; the earlier levels keep
+``constraints/rhea_atu_shift.sdc``.
+
+8 ECO 3 build
+=============
+
+make copies rtl/, tb/ and the reference model under build/eco3/src and
+applies the patches of ECO 1 and ECO 2 and then ECO 3's RTL and
+testbench patches. The patched RTL is synthesized with the base's script
+and settings. The layout stage reads release 1.4's routed database,
+adds an inverter and an AND gate in front of the force register of each
+bank with every other cell locked, routes the changed nets
+incrementally, fills and extracts, and the block's scripts finish the
+database and write the views. The targets are given below.
+
+=======================  ===================================================================
+Target                   Result
+=======================  ===================================================================
+eco3                     The ECO's layout, its project checks and its views (builds the
+                         base and ECO 2 first)
+eco3-bench               Lock, design and bench of the ECO in sign-off
+eco3-design              Lock and design of the ECO in sign-off, run by make test
+eco3-checks              Track share, clock tree, low-Vt share, GDS layers, scan shift,
+                         four-state reset and routed equivalence on the ECO's layout
+eco3-path-classes        Worst setup at SS and hold at FF by path class
+eco3-signoff             Whole sign-off of the ECO, also run by make signoff
+eco3-release             Sign-off of the ECO under the release bars, also run by make release
+eco3-drc-draws           Ten further DRC draws on the ECO's layout
+=======================  ===================================================================
+
+The layout stage takes about half a minute on eight threads.
+
+9 ECO 3 testbench
+=================
+
+The testbench patch places two phases for a SCRUB_INTERVAL of 1 at the
+end of the registers run, after its own end-of-run checks, which are
+then made a second time. Both domains are reset, JOB0 is written with
+0x00140C01 (g = 12, n = 20) and CONTROL keeps its reset value. The
+registers run loses nothing that it still checks through that reset,
+and it injects no errors, so the second end-of-run check also shows
+that the forced reads counted nothing. SCRUB_INTERVAL is written back to
+0x400 after each case, also when the case fails, so that the held
+requests are answered and the run reaches its end. The phases add 1,837
+cycles to the run.
+
+A hit without conflict is answered at edge t + 9 when accepted at edge
+t, and a forced read may delay its bank access by one cycle, which gives
+the bound of case 1. When the stream of case 2 stops at edge s, each
+port holds at most 16 requests and presents one more. A forced read
+takes at most every other cycle of the bank, so the 34 hits are granted
+within 68 cycles and answered 9 cycles after that. Case 2 also fails
+unless both ports held 16 requests during the stream, which fills the
+four issue-queue entries of each port. The cases are listed below, with
+the figures of builds with sign-off's Verilator flags.
+
+====  ==========================================  ======  ================  ==================================================
+Case  Phase                                       Bound   ECO 3 RTL         Release 1.4 RTL, first message
+====  ==========================================  ======  ================  ==================================================
+1     K cached, SCRUB_INTERVAL written to 1, and  t + 10  t + 9             case 1: no response within 10 cycles of the hit
+      100 cycles later one request of K accepted                            accepted at edge 21756
+      on req0 at edge t, with req1 idle,
+      rsp0_ready high and no walk or fill out
+2     Hits of eight cached keys of bank 1 on      s + 77  16 held on each   case 2: 29 requests held and 0 presented 77 cycles
+      both ports at one a cycle for 100 cycles,           port, last        after the stream stopped at edge 22183
+      then none from edge s on                            answer at s + 63
+====  ==========================================  ======  ================  ==================================================
+
+Every other run passes on the release 1.4 RTL with the ECO 3 bench, and
+the ECO 2 bench passes every run on the ECO 3 RTL. The preconditions of
+both cases were seen failing on a copy of the bench with a stray req1
+request and with a stream 70 % idle ("case 1: requests, walks or a low
+rsp0_ready before the lone hit", "case 2: port 0 held at most 9
+requests in the stream, expected 16").
+
+Case 1 saw t + 9 at each of the clk periods tried (0.85, 0.892, 0.941
+and 1.0 ns), so the one-cycle delay by a forced read that the bound
+allows was not reached. Case 2's bound rests on a waiting replay
+keeping the bank from idle scrub reads (interface specification,
+section 5); the measured s + 63 leaves 14 cycles.
