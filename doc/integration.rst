@@ -242,11 +242,10 @@ directly. The block starts up as follows.
 2. Release rst_n and presetn, in either order. Each domain leaves reset
    at the third rising edge of its clock after the release, or the
    fourth when the release falls close to an edge.
-3. The main domain clears both tag memories (256 cycles) and then
-   raises reqN_ready, fill_rsp_ready and cplN_ready. In the four-state
-   reset simulation of run 8 (``make reset-x``) they rose 260 clk cycles
-   after the release. A transfer in the first cycle in which a ready is
-   high is taken.
+3. The main domain clears both tag memories and then raises
+   reqN_ready, fill_rsp_ready and cplN_ready at the edge that the
+   interface specification, section 10, gives. A transfer at the first
+   edge at which a ready is high is taken.
 4. The APB side answers ID and DOMAIN at once. Accesses to the other
    registers end with PSLVERR until the main domain is out of reset and
    its handshake is ready, which DOMAIN bit 0 shows. Software polls

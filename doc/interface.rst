@@ -197,7 +197,8 @@ The cache index is computed from the key K as follows.
 
 Bank, set and stored tag give back the key, so a key has one place in
 the cache. A set holds up to four keys. The way that a fill replaces is
-chosen by the unit, an invalid way first.
+chosen by the unit, an invalid way first. A way that holds an
+uncorrectable word (section 8) counts as invalid.
 
 4.4 Result
 ----------
@@ -228,11 +229,16 @@ bank ahead of it and its response port is ready with no other response
 of that port waiting. Each bank serves one access a cycle, so two
 requests go on in one cycle when they use different banks.
 
-Each bank gives new requests precedence. A replay, a maintenance access
-(fill install, invalidation, migration install, scrub write-back) or a
-scrub read takes the bank in a cycle that no new request wants, and takes
-precedence after it has waited 16 cycles. The scrubber is also granted
-one read every SCRUB_INTERVAL cycles.
+Each bank gives new requests precedence. A replay or a maintenance
+access (fill install, invalidation, migration install, scrub write-back)
+takes the bank in a cycle that no new request wants, and takes
+precedence after it has waited 16 cycles. A scrub read never ages: it
+takes the bank only in a cycle that no other access wants, or as a
+forced read. A forced read comes SCRUB_INTERVAL cycles after the bank's
+last scrub read, or later when an aged replay or maintenance access
+takes the bank first, and it goes ahead of new requests. From ECO 3 on,
+a SCRUB_INTERVAL of 1 gives forced reads every second cycle, as 2 does.
+At SCRUB_INTERVAL 0, a bank that never idles is not scrubbed.
 
 On uniformly hashed addresses over a working set of 1,024 keys, after
 warm-up and with both response ports always ready, the unit sustains at
@@ -281,7 +287,8 @@ Walk requests leave in any order, and fills may return in any order.
 A fill is taken when its id names an entry with a walk out and no fill
 yet, and its job and vnode equal that entry's. Any other fill is
 dropped and counted in COUNT_FILL_DROPPED. fill_rsp_ready is high
-whenever the main domain is out of reset and the tag clear is done.
+whenever the main domain is out of reset and the tag clear after reset
+is done.
 
 A fill without fault is installed in the cache, unless the key is
 already present, and the requests that wait on its entry then look the
@@ -311,7 +318,7 @@ carries the epoch of the grant that read its mapping, and counts there
 until a completion of that epoch arrives on either completion port. A
 completion for an epoch that counts zero is dropped and counted in
 COUNT_COMPLETION_DROPPED. cplN_ready is high whenever the main domain is
-out of reset and the tag clear is done.
+out of reset and the tag clear after reset is done.
 
 Request acceptance stops (reqN_ready low on both ports) while any epoch
 counter is 65,472 or more, so that the lookups in flight cannot wrap it.
@@ -339,8 +346,13 @@ walker's table can be changed while K is held.
    idle (0).
 
 A start in another phase than idle, or a commit in another phase than
-held, ends its APB access with PSLVERR and changes nothing. One migration
-runs at a time, so two-bit epochs do not alias.
+held, ends its APB access with PSLVERR and changes nothing. A write to
+MIGRATE_CONTROL with neither bit set changes nothing and ends without
+error; one with both bits set ends with PSLVERR and changes nothing.
+MIGRATE_KEY is taken at the start, and MIGRATE_MAP and MIGRATE_BASE at
+the commit, so later writes to them change neither the running
+migration nor its install. One migration runs at a time, so two-bit
+epochs do not alias.
 
 While K is held, no walk request for K is sent after the start, and no
 fill for K is taken for installation after the start. A walk request
@@ -358,9 +370,16 @@ Tag words carry four ways of an 18-bit stored tag and a valid bit, each
 protected by a SEC-DED code of 6 bits. Data words carry node, route,
 base and size, protected by a SEC-DED code of 7 bits. A single flipped
 bit in a way field or data word is corrected on every read. A word with
-two flipped bits is uncorrectable. A lookup that meets an uncorrectable
-way field or data word of its key treats the key as absent, fetches it
-again and has the way invalidated.
+two flipped bits is uncorrectable. A lookup that misses in a set that
+holds an uncorrectable way field, whatever its key, or that meets an
+uncorrectable data word of its key, treats its key as absent and fetches
+it again, and every way of the set that holds an uncorrectable word is
+invalidated. Every write of a bank's maintenance engine into a set (fill
+install, an invalidation that finds its key, migration install, scrub
+write-back) also rewrites the tag fields of the other valid ways
+corrected, which corrects a single flipped bit there without a count,
+and writes every way that holds an uncorrectable tag field or data word
+as invalid.
 
 INVALIDATE_KEY invalidates one key and marks its miss-queue entry
 stale. COMMAND bit 0 (invalidate-all) marks every miss-queue entry stale
@@ -369,13 +388,14 @@ their APB access ends, and clear the cache in the background while
 STATUS bit 0 or 1 is high.
 
 The scrubber reads one set a cycle whenever a bank is idle, in order of
-set number, and in any case once every SCRUB_INTERVAL cycles (0 turns
-the forced read off). It writes corrected words back and invalidates
-ways that it cannot correct. CONTROL bit 0 turns it off.
+set number, and forces a read as section 5 states (SCRUB_INTERVAL 0
+turns the forced read off). It writes corrected words back and
+invalidates ways that it cannot correct. CONTROL bit 0 turns it off.
 
 Corrections and uncorrectable words found by lookups and scrub reads
 are counted, one count for each word (a way field or a data word) and
-read.
+read. A data word counts, as corrected or as uncorrectable, only while
+its way's tag field is valid after correction.
 
 The error-injection register flips the bits given in INJECT_MASK of the
 next word written by a fill or migration install: when INJECT_CONTROL
@@ -383,7 +403,9 @@ bit 1 is 0, bits 31 to 0 of the mask are XORed into the 32-bit field of
 the way written in the tag word (bits 17 to 0 stored tag, bit 18 valid,
 bits 24 to 19 check, 31 to 25 spare); when it is 1, the 64-bit mask is
 XORed into the data word (bits 11 to 0 node, 19 to 12 route, 51 to 20
-base, 56 to 52 size, 63 to 57 check). INJECT_CONTROL bit 0 clears when
+base, 56 to 52 size, 63 to 57 check). The code of a way field covers
+bits 18 to 0, so a flip of spare bits 31 to 25 is neither corrected nor
+counted. INJECT_CONTROL bit 0 clears when
 the flip is applied. If both banks write an install in the same cycle,
 both words are flipped.
 
@@ -421,15 +443,18 @@ bit 12      bank
 bits 23:16  set
 ==========  ================================================================
 
-The register holds a find no later than COUNT_UNCORRECTABLE counts it,
+A lookup accepted at edge t without conflict acts with its find on the
+register at edge t + 8 and on COUNT_UNCORRECTABLE at edge t + 9, which
+places its find against a write (the table below). The register holds
+a find no later than COUNT_UNCORRECTABLE counts it,
 so a read of the register that starts after a read of the counter has
 returned a count shows a location or lost. While valid is 0, a find
 writes bank, set, way, word and source, and sets valid. While valid is
 1, a find of another word sets lost and changes nothing else. The held
 word found again (the same bank, set, way and word, by either source)
-changes nothing, because a bad word stays in the cache until a lookup of
-its own key or the scrubber invalidates it, and every read of its set
-finds it meanwhile. When several words are found in one cycle, one is
+changes nothing, because a bad word stays in the cache, and every read
+of its set finds it, until one of the removals of section 8 writes its
+way invalid. When several words are found in one cycle, one is
 kept as section 11 states, and the others set lost.
 
 **Release 1.1 to release 1.3.1 (ECO 1).** A read returns the register
@@ -495,9 +520,19 @@ The registers are 32 bits wide. Addresses are byte addresses. Fields not
 listed read 0 and ignore writes. An access to an address not listed ends
 with PSLVERR, as does any write to a read-only register. The local
 registers are answered in the first access cycle. The others live in the
-main domain and are reached through a request/acknowledge handshake, so
-that PREADY stays low for a few cycles of both clocks. While the main
-domain is in reset, an access to them ends at once with PSLVERR.
+main domain and are reached through a request/acknowledge handshake.
+PREADY then stays low for three pclk cycles of the access phase, four
+when the access follows the previous one with no idle cycle, and one
+more for each of the two handshake synchronizers that resolves late,
+six at most (a write to INVALIDATE_KEY waits longer, as stated
+below). After presetn rises, the APB side waits seven pclk cycles before
+it raises a request, so that an acknowledge of an abandoned access has
+passed, and the first access to a main-domain register ends by the 15th
+rising edge of pclk after presetn rises, the 17th at most. While the
+main domain is in reset, an access to them ends at once with PSLVERR.
+DOMAIN bit 0 reaches the APB side through a synchronizer: after rst_n
+falls, an access whose setup phase starts at the fourth rising edge of
+pclk after the fall, or later, reads it 0.
 
 The register map is as follows.
 
@@ -507,7 +542,9 @@ Address   Name                        Type   Reset       Fields
 0x000     ID                          RO     0x41545501  Identification (local)
 0x004     DOMAIN                      RO     0           bit 0: main domain out of reset (local)
 0x100     CONTROL                     RW     0x1         bit 0: scrubber enable
-0x104     SCRUB_INTERVAL              RW     0x400       bits 15:0: forced scrub read interval in cycles
+0x104     SCRUB_INTERVAL              RW     0x400       bits 15:0: forced scrub read interval in cycles,
+                                                         0 off; from ECO 3 on, 1 acts as 2; up to
+                                                         ECO 2 (release 1.4), 1 stops new requests
 0x108     STATUS                      RO     0           bit 0: tag clear running (reset or invalidate-all);
                                                          bit 1: invalidation of a key pending;
                                                          bits 3:2: migration phase; bit 4: hold active;
@@ -531,25 +568,27 @@ Address   Name                        Type   Reset       Fields
 0x158     COUNT_UNCORRECTABLE         RC     0           bits 15:0, saturating
 0x15C     COUNT_FILL_DROPPED          RC     0           bits 15:0, saturating
 0x160     COUNT_COMPLETION_DROPPED    RC     0           bits 15:0, saturating
-0x164     UNCORRECTABLE_LOCATION      RC,    0           from ECO 1 on (section 8.1): bit 0 valid,
-                                      RW1C               bit 1 lost, bit 4 word (1 data), bit 5 source
+0x164     UNCORRECTABLE_LOCATION      RW1C   0           from ECO 1 on (section 8.1): bit 0 valid,
+                                                         bit 1 lost, bit 4 word (1 data), bit 5 source
                                                          (1 scrub), bits 9:8 way, bit 12 bank,
                                                          bits 23:16 set; ECO 1: a read or a write
-                                                         clears it (RC); from ECO 2 on: RW1C, a
+                                                         clears it; from ECO 2 on: RW1C, a
                                                          write of 1 to bit 0 clears valid and the
                                                          fields, to bit 1 clears lost while valid is 0
 0x400     JOB0 to JOB63               RW     0           at 0x400 + 4j: bit 0 enable, bits 13:8
           (to 0x4FC)                                     granularity g, bits 20:16 node count n
 ========  ==========================  =====  ==========  ============================================
 
-RC registers are read-only counters that any write clears, and a write
-to them ends without error. In ECO 1, UNCORRECTABLE_LOCATION is
-cleared by a write in the same way, and by its read as well. From ECO 2
-on it is RW1C: a read changes nothing, and a write clears the bits
-written 1 as section 8.1 states, and ends without error. A write to INVALIDATE_KEY waits, with PREADY low, while an earlier one is still
-pending. All registers except ID and DOMAIN are reset by rst_n and keep
-their values through presetn, except that an access abandoned by presetn
-may have taken effect (section 10).
+RC registers are read-only counters that any write clears. A read
+leaves them unchanged, and a write ends without error. A read of
+COMMAND or INVALIDATE_KEY returns 0 and ends without error. In ECO 1,
+UNCORRECTABLE_LOCATION is cleared by a write in the same way, and by
+its read as well. From ECO 2 on it is RW1C: a read changes nothing, and
+a write clears the bits written 1 as section 8.1 states, and ends
+without error. A write to INVALIDATE_KEY waits, with PREADY low, while
+an earlier one is still pending. All registers except ID and DOMAIN are
+reset by rst_n and keep their values through presetn, except that an
+access abandoned by presetn may have taken effect (section 10).
 
 10 Resets
 =========
@@ -566,11 +605,16 @@ requests accepted before the reset get no response, and the job table is
 cleared. The walker and the completion sources must be reset with rst_n
 and drop what they hold. A fill or completion from before the reset that
 arrives afterwards is dropped and counted. After rst_n rises, the unit
-clears both tag memories (256 cycles), and then raises reqN_ready,
-fill_rsp_ready and cplN_ready. A transfer in the first cycle in which a
-ready is high is taken normally. The APB side keeps working, and its
-accesses to main-domain registers end with PSLVERR while the main domain
-is in reset.
+clears both tag memories. reqN_ready, fill_rsp_ready and cplN_ready are
+first high at the 260th rising edge of clk after the release, counting
+the first edge after it as 1, or at the 261st when the release falls
+close to an edge. A transfer at the first edge at which a ready is high
+is taken normally. The APB side keeps working, and its accesses to
+main-domain registers end with PSLVERR while the main domain is in
+reset. An access to a main-domain register that is open when rst_n
+falls ends by the sixth rising edge of pclk after the fall, with
+PSLVERR, or without it when the main domain had answered it already.
+The reset discards whatever such an access wrote.
 
 **presetn alone.** pready is low while the APB side is in reset. An
 access in progress is abandoned: it either took effect in the main

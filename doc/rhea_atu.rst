@@ -97,8 +97,9 @@ them.
   request-table entry. No walk for the key is sent while it is held.
 * Commit marks the miss-queue entry stale again and starts the drain.
   Once every epoch other than the current one counts zero, the mapping
-  in the migration registers is installed through the bank's
-  maintenance engine, the hold clears and the held lookups replay.
+  that MIGRATE_MAP and MIGRATE_BASE held at the commit is installed
+  through the bank's maintenance engine, the hold clears and the held
+  lookups replay. The start takes the key from MIGRATE_KEY.
 
 Each epoch has a 16-bit counter. Every lookup counts in the current
 epoch from its bank grant. A lookup that does not end with status 0 is
@@ -121,11 +122,14 @@ migration installs and scrub write-backs. A lookup that reads a set
 with a write to it in flight is resolved by the engine's hazard check.
 
 The scrubber reads one set in every cycle in which a bank is idle, in
-set order, and forces a read so that no more than SCRUB_INTERVAL
-cycles (1,024 after reset) pass without one. The force is raised one
-cycle early, so under constant traffic the forced reads come every
-SCRUB_INTERVAL - 1 cycles. It writes corrected words back and invalidates ways that it
-cannot correct. It is there because latent upsets accumulate in memory
+set order, and forces a read SCRUB_INTERVAL cycles (1,024 after reset)
+after its last read, later when an aged replay or maintenance access
+takes the bank first. A forced read goes ahead of new requests. From
+ECO 3 on the force is never raised in the cycle after a scrub grant, so
+an interval of 1 acts as 2; in the earlier levels an interval of 1
+keeps the force high in every cycle and the bank serves no new request.
+It writes corrected words back and invalidates ways that it cannot
+correct. It is there because latent upsets accumulate in memory
 elements that are written and then not read for a long time, as shown in
 the thesis "Nueva metodología para el endurecimiento óptimo de sistemas
 digitales con distribución de la funcionalidad, trabajando en entornos
@@ -181,9 +185,11 @@ for a free bank never waits behind one for a busy bank. A request that
 finds its issue queue full stays in its request-table entry and is sent
 later as a replay, so stage 3 never holds. Each bank serves one access a
 cycle. New requests go first, and two new requests for one bank are
-served in either order. A replay, a maintenance access or a scrub read
-takes the bank in a cycle that no new request wants, and takes priority
-after it has waited 16 cycles. The response queue of each port accepts
+served in either order. A replay or a maintenance access takes the bank
+in a cycle that no new request wants, and takes priority after it has
+waited 16 cycles. A scrub read never ages: it takes the bank in a cycle
+that no other access wants, or as a forced read, which goes ahead of new
+requests and after aged replays and maintenance accesses (section 2.4). The response queue of each port accepts
 two results a cycle, one from each bank.
 
 3.2 Throughput
