@@ -495,6 +495,12 @@ FF on every arc. Run 11 built the views, the kit copies and the
 manifest of both releases and ran every part of the check on each, with
 no failure.
 
+Antennas are not checked at any level of the block. The kit's
+technology and cell LEFs carry no antenna rules, so the router's antenna
+check cannot find a violation, and sign-off marks its antenna check not
+applicable. No net of the block has been held to an antenna ratio, so
+the chip must check the block's nets for antennas at the top level.
+
 8.2 Timing model
 ----------------
 

@@ -249,7 +249,8 @@ between the measured figure and the limit.
 | Die area | <= 30,581 um2 | 30,581 um2 | 0 (fixed outline) | 30,581 um2 |
 | M7 / M6 grid track share | <= 30 / 12 % | 29.18 / 11.50 % | 0.82 / 0.50 points | 29.18 / 11.50 % |
 | SLVT share of cells (routed) | <= 28 % | 19.5 % | 8.5 points | 19.6 % |
-| DRC, LVS, routing, antenna | clean | clean (deck on 64 of 320 windows) | | clean |
+| DRC, LVS, routing | clean | clean (deck on 64 of 320 windows) | | clean |
+| Antenna ratios | checked | not checked: the kit's LEFs carry no antenna rules, so neither the router nor sign-off can check them (sign-off: not applicable) | | not checked |
 | M8, M9, V7, V8 shapes in GDS | none | none | | none |
 | Lines / branches covered | >= 90 % | 96.8 / 96.2 % | 6.8 / 6.2 points | 96.8 / 96.1 % |
 | Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 3 / 5 mutants | 29 of 30 / 19 of 20 (run 9) |
@@ -303,6 +304,11 @@ hold its changes.
 
 ## Open
 
+- Antennas are not checked at any level: the kit's technology and cell
+  LEFs carry no antenna rules, so the router's antenna check cannot find
+  a violation and sign-off marks its antenna check not applicable. The
+  chip must check the block's nets for antennas at the top level
+  (integration notes, section 8.1).
 - The base's global routes that detailed routing started from overflow
   on 339 gcell edges (341 tracks) against the derated capacity (plan 0), none
   short of real tracks; detailed routing ended with no DRC marker.
