@@ -63,6 +63,22 @@ rhea_atu_eco2,setup_slack_ns,0.031071
 rhea_atu_eco2,synth_cells,44773
 rhea_atu_eco2,timed_endpoints,43690
 rhea_atu_eco2,wire_length_um,583548
+rhea_atu_eco3,bench_hit_latency_cycles,9
+rhea_atu_eco3,bench_miss_rate,0.0245
+rhea_atu_eco3,bench_translations_per_cycle,1.765
+rhea_atu_eco3,cell_area_um2,9564.9
+rhea_atu_eco3,core_area_um2,29827
+rhea_atu_eco3,die_area_um2,30581
+rhea_atu_eco3,excepted_endpoints,655
+rhea_atu_eco3,exceptions,12
+rhea_atu_eco3,hold_slack_ns,0.014203
+rhea_atu_eco3,max_delays_ns,10.941
+rhea_atu_eco3,period_ns,0.941
+rhea_atu_eco3,power_mw,77.7498
+rhea_atu_eco3,setup_slack_ns,0.031077
+rhea_atu_eco3,synth_cells,44212
+rhea_atu_eco3,timed_endpoints,54237
+rhea_atu_eco3,wire_length_um,583574
 rhea_atu_spare,bench_hit_latency_cycles,9
 rhea_atu_spare,bench_miss_rate,0.0245
 rhea_atu_spare,bench_translations_per_cycle,1.765
