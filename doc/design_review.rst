@@ -724,7 +724,81 @@ The bit positions of F5 were checked against the interface
 specification of release 1.1: valid is bit 0 and lost bit 1 of the
 value read.
 
-8 Found sound
+8 Review of functional ECO 3
+============================
+
+The mend of the scrubber, the netlist patch and the scan-mode
+constraints of ECO 3 ("Rhea-ATU functional ECO 3") were reviewed by
+reading the RTL of the bank arbiter, the scrubber and the bank read
+pipeline, and the constraints against sign-off's timing checks. The
+findings H1 to H5 are as follows. The runs are those of the run table
+(runs 49 to 54).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Any source that outranks new requests and can want its bank in
+       every cycle stops the new requests of that bank, which never age.
+       Besides the forced scrub read, these are the exclusive tag clear
+       and aged replays and maintenance accesses.
+     - serious
+     - The force is never raised in the cycle after a scrub grant. The
+       tag clear lasts 256 cycles, and an aged replay or maintenance
+       access waits 16 cycles again after each grant, so neither can
+       hold a bank for good; they are left as they are.
+     - ECO 3 bench, case 2 (a stream into one bank with every request
+       answered within s + 77); sign-off bench of ``rhea_atu_eco3``.
+   * - H2
+     - The scrub grant is no named net of the routed netlist, and a
+       patch that gates the force with the wrong net passes every
+       timing check.
+     - serious
+     - The patch takes the D net of the stage 4 scrub flag, the grant
+       ANDed with the inverse of the bank's reset, which forced_hold's
+       D logic already holds at 0 in reset.
+     - Routed equivalence of the ECO's netlist with the ECO 3 RTL
+       (proved; the same check on release 1.4's netlist fails); sign-off
+       equiv.
+   * - H3
+     - A false path or bound through the scan_en port matches no path,
+       since the port starts the path, and the scan_en delay of one
+       clock leaves the pclk chain's SE pins under the 941 ps crossing
+       bound, which 4 ns of budget cannot meet.
+     - serious
+     - scan_en is timed against clk, and a max delay of one shift period
+       from the port to the pclk registers bounds the pclk chain as a
+       crossing.
+     - Sign-off sdc, constrained, exceptions and slack checks on the
+       constraints (run 49, four forms, the last passing), and in the
+       ECO's sign-off.
+   * - H4
+     - The hold of scan_en at the 109 SE pins of the pclk chain is not
+       checked, as for every crossing between the clocks.
+     - minor
+     - None in the layout. The tester changes scan_en away from the
+       shift edges; the integration notes state the bound.
+     - Listed in the README's Open list.
+   * - H5
+     - Case 1 of the bench allows t + 10 for the lone hit, but every
+       run gave t + 9, so the end of the bound with a forced read in the
+       hit's cycle is not reached.
+     - minor
+     - None; the bound stays at t + 10 as the specification allows.
+     - Listed in eco/README.rst, section 9.
+
+The functional data paths are not set aside in the ECO's scan mode:
+with scan_en free they are timed at the 10 ns shift period beside the
+scan-enable network, and they pass, so no exception inside one clock is
+needed.
+
+9 Found sound
 =============
 
 The reviews also recomputed the following and found them correct:

@@ -23,7 +23,9 @@ UNCORRECTABLE_LOCATION (interface specification, section 8.1). Release
 1.2 adds the 1.12 GHz grade ``rhea_atu_1120``, which section 9
 describes; sections 1 to 8 are those of release 1.1. Release 1.3.1
 adds the spare-cell base ``rhea_atu_spare`` (section 10), and release
-1.4 the metal-only ECO 2 on it, ``rhea_atu_eco2`` (section 11). Every measured
+1.4 the metal-only ECO 2 on it, ``rhea_atu_eco2`` (section 11), and
+release 1.5 the functional ECO 3 on that, ``rhea_atu_eco3`` (section
+12). Every measured
 figure in sections 1 to 8 comes from run 11, the release run of 1.1 on
 a clean checkout at commit 3a04fc0, or from the
 project's own checks in the same build, unless the table names run 8,
@@ -175,7 +177,9 @@ clocks for this block.
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Shift runs at 100 MHz on both clocks with scan_en and
-test_mode high. A chain that inverts delivers the complement of the bits
+test_mode high. In the levels up to release 1.4 the scan mode holds
+scan_en at 1 by case analysis, so its arrival at the scan flops is not
+timed; from ECO 3 on it is timed (section 12.3). A chain that inverts delivers the complement of the bits
 shifted in. The chains were traced in the routed netlist and shifted in
 the simulator by ``make scan-shift``, as follows.
 
@@ -901,3 +905,56 @@ base, and 21.2 um and 29.1 um for the NOR2, AND2, AOI22 and AO22 gates.
 The pclk flops keep 12.3 um and 17.3 um. A later fix near the
 configuration unit that needs those four types therefore pays a leg of
 up to 29 um, against the 21 um that section 10.4 costs.
+
+12 Functional ECO 3
+===================
+
+12.1 Drop-in for release 1.4
+----------------------------
+
+``rhea_atu_eco3`` (release 1.5) is release 1.4 with four cells added:
+an inverter and an AND gate in front of the scrub force register of
+each bank ("Rhea-ATU functional ECO 3"). Every other cell keeps its
+master, place and orientation, and outline, pins, pin order and clock
+tree are those of release 1.4, as sign-off's frozen check holds. Ports,
+clocks, modes, scan chains and every register are those of release
+1.4, so sections 2 to 11 hold unless this section says otherwise. Its
+views lie under build/eco3/views, and its scan-mode constraints are
+``constraints/rhea_atu_eco3_shift.sdc``. The new cells change the base
+layers, so every mask is spun; the spare cells of section 10 are left
+as release 1.4 connects them.
+
+12.2 Software
+-------------
+
+From ECO 3 on, a SCRUB_INTERVAL of 1 acts as 2: the forced scrub reads
+take every second cycle of a bank, and new requests keep the others. In
+every earlier level, a SCRUB_INTERVAL of 1 keeps the forced read in
+every cycle of both banks, so that no new request is answered until the
+register is written again with another value or CONTROL bit 0 is
+cleared; software for those levels must never write 1.
+
+12.3 Scan enable
+----------------
+
+The ECO's scan mode leaves scan_en free and times it against clk with
+the 4 ns budget of every port in shift mode (section 2.3). The 109 SE
+pins of the pclk chain take scan_en as a crossing, bounded by one shift
+period from the clk edge that launches it, with no hold check between
+the clocks, as for every other crossing. The functional data paths stay
+timed in that mode too, at the shift period. The figures below are the
+project's timing of the ECO's layout on the parasitics of sign-off's
+run 52.
+
+==========================================  ===================  ===
+Item                                        Value                Run
+==========================================  ===================  ===
+Delay from scan_en to the last SE pin, SS   1.82 ns              52
+Setup slack at SS, clk registers            +4,046.8 ps          52
+Slack at SS against the pclk chain's bound  +3,839.3 ps          52
+Hold slack at FF, clk registers             +22.0 ps             52
+==========================================  ===================  ===
+
+The tester must therefore present scan_en within 4 ns of the shift
+edge of clk, and may change it from that edge on (minimum delay 0 ps).
+

@@ -370,7 +370,7 @@ takes at most every other cycle of the bank, so the 34 hits are granted
 within 68 cycles and answered 9 cycles after that. Case 2 also fails
 unless both ports held 16 requests during the stream, which fills the
 four issue-queue entries of each port. The cases are listed below, with
-the figures of builds with sign-off's Verilator flags.
+the figures of builds with sign-off's Verilator flags (run 50).
 
 ====  ==========================================  ======  ================  ==================================================
 Case  Phase                                       Bound   ECO 3 RTL         Release 1.4 RTL, first message

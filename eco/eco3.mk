@@ -35,7 +35,7 @@ ECO3_ENV       := GRADE_SETTINGS=$(SPARE_SETTINGS) FLOW_DIR=$(ECO3_FLOW_DIR) SHI
 eco3: spare-layout eco2-src eco3-src
 	+$(MAKE) --no-print-directory eco3-build
 
-eco3-build: eco3-final eco3-checks eco3-views
+eco3-build: eco3-final eco3-checks eco3-views $(ECO3_FLOW_DIR)/eco3_cells.png
 
 # ------------------------------------------------------------------
 # Patched sources
@@ -117,6 +117,12 @@ $(ECO3_FLOW_DIR)/final.def $(ECO3_FLOW_DIR)/final.v $(ECO3_FLOW_DIR)/final.gds $
         $(STAMP_DIR)/eco3_final
 	$(ECO3_ENV) $(LAYOUT) flow/8_final.tcl > $(ECO3_FLOW_DIR)/8_final.log 2>&1 \
 	    || { tail -40 $(ECO3_FLOW_DIR)/8_final.log; exit 1; }
+
+# The picture of the ECO's cells is drawn from the final DEF with ECO 1's
+# drawing script, which takes the cell lines of the stage's report.
+$(ECO3_FLOW_DIR)/eco3_cells.png: $(ECO3_FLOW_DIR)/final.def eco/eco1_picture.py
+	python3 eco/eco1_picture.py $(ECO3_REPORTS)/floorplan.txt $(ECO3_FLOW_DIR)/final.def \
+	    $(ECO3_REPORTS)/eco3_patch.txt $@
 
 # ------------------------------------------------------------------
 # Project checks on the ECO's layout

@@ -64,15 +64,15 @@ release 1.4. The choices weighed were the following.
   ECO 2 in signoff/pending). A level that must be signed off under the
   release bars cannot take that route.
 * A new run of the flow on the patched RTL. Every mask and every
-  placement changes, timing closure of the whole block starts again,
-  and the chip's hand-off views of release 1.4 would no longer hold for
-  any part of the block.
+  placement changes, and timing closure of the whole block, which took
+  several trials for the spare-cell base, starts again.
 * A functional ECO on the release 1.4 database. Four cells are added in
   free sites beside the registers that they serve, every other cell
   keeps its place and size, and only the changed nets are routed
-  again. Every mask can change, but the block's timing, clock tree,
-  pins and views stay those of release 1.4 outside the new cells. The
-  reserve of spare cells is left whole for later metal-only changes.
+  again. Every mask can change, but the block's timing, clock tree and
+  pins stay those of release 1.4 outside the new cells, and the
+  reserve of spare cells is left as release 1.4 connects it for later
+  metal-only changes.
 
 The third is taken.
 
@@ -117,7 +117,8 @@ Setup at SS, D of forced_hold   > 0       +237.6 and +240.2 ps in the spare-cell
                                           before the patch, against about 25 ps for the
                                           two gates
 Hold at FF, scan_en to SE       >= 0      +21.9 ps measured on the spare-cell base with
-                                          scan_en free, so no hold buffer is planned
+                                          scan_en free (run 49), so no hold buffer is
+                                          planned
 ==============================  ========  ==============================================
 
 6 Verification

@@ -65,6 +65,12 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 46     95e4bfe  make release     +31.1     0         +14.2      \-        0      15,196
 47     95e4bfe  CI (make test)   \-        \-        \-         \-        \-     15,196
 48     f3ce016  CI (make test)   \-        \-        \-         \-        \-     15,196
+49     0859ca9  ECO 3 SDC forms  +34.0     0         +14.2      \-        \-     15,196
+50     0859ca9  ECO 3 bench      \-        \-        \-         \-        \-     \-
+51     268ff9e  spec probe sim   \-        \-        \-         \-        \-     \-
+52     0859ca9  ECO 3 --record   +31.1     0         +14.2      \-        0      15,196
+53     9cfceaf  ECO 3 release    +31.1     0         +14.2      \-        0      15,196
+54     9cfceaf  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -179,3 +185,16 @@ release 1.4 that adds ECO 2's lock and design check to ``make test``:
 ``env -i`` with an empty HOME, eight threads on cores 0 to 7 of an
 otherwise idle machine, exit 0 after 827 s; the ECO level's check read
 "PASS design 14 of 14 items passed".
+
+Runs 49 to 54 are release 1.5, the functional ECO 3 ``rhea_atu_eco3``
+on release 1.4, recorded in ``2026-12-25-eco3-release-1.5.rst``. Run 49
+ran sign-off's timing checks on four forms of the ECO's scan-mode
+constraints on the spare-cell base's layout (its figures are the
+base's), run 50 the ECO 3 testbench on the ECO 3 and release 1.4 RTL in
+builds with sign-off's Verilator flags, and run 51 a probe simulation
+for the cycle figures of the interface specification. Run 52 is the
+ECO's layout built by make and its whole sign-off with ``--record``,
+run 53 ``make eco3-release`` in a clone, and run 54 ``.ci/run``. The
+ECO routes its changed nets incrementally, so no global-route overflow
+is measured; its area is that of the base's synthesized netlist with
+four gates added.

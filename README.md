@@ -11,6 +11,64 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
+**Release 1.5** is the sixth level, `rhea_atu_eco3`, the **functional
+ECO 3** on the routed database of release 1.4 (`eco/eco3.rst`,
+integration notes section 12). It repairs two faults of release 1.4
+and every earlier level:
+
+- A SCRUB_INTERVAL of 1 kept the forced scrub read in every cycle of a
+  bank, and the bank then answered no new request. From ECO 3 on the
+  force is never raised in the cycle after a scrub grant, so 1 acts as
+  2 (interface specification, sections 5 and 9). The testbench's new
+  phases fail on the release 1.4 RTL and pass on ECO 3's
+  (`eco/README.rst`, section 9).
+- The scan mode held scan_en at 1 by case analysis, so its arrival at
+  the scan flops was timed nowhere. The ECO's scan mode
+  (`constraints/rhea_atu_eco3_shift.sdc`) leaves it free and times it
+  against clk with the 4 ns budget; the pclk chain takes it as a
+  crossing bounded by one shift period. Setup +4,046.8 ps at SS and
+  hold +22.0 ps at FF at the SE pins (project timing on the parasitics
+  of run 52).
+
+Four cells are added (an inverter and an AND gate in each bank), 14
+nets rerouted, and no cell of release 1.4 is removed, moved or resized;
+ports, pins, pin order, outline and clock tree are release 1.4's. Every
+mask is spun. The ECO is made on release 1.4's routed database, so the
+scripts of ECO 1, the spare-cell base and ECO 2 stay in the build; no
+earlier script is left out of it. Run 52, the whole sign-off with `--record` on the
+layout that make built from commit 0859ca9's sources, gave **SIGNOFF
+PASS** (29 checks passed, nothing listed) and wrote the level's rows of
+`runs/signoff.csv`. Run 53, `make eco3-release` on commit 9cfceaf (its
+build folder filled from empty by make in a fresh clone of aa5e1df,
+whose build inputs 9cfceaf keeps), gave **SIGNOFF PASS under the
+release bars**: 30 checks passed, nothing listed in `signoff/pending`,
+and the same figures and final DEF (sha256 2b6900b2...) as run 52. The
+layouts it builds on equal run 46's. CI passed at 9cfceaf in 855 s
+(run 54). The record is `runs/2026-12-25-eco3-release-1.5.rst`, and
+the review rows H1 to H5 are in `doc/design_review.rst`, section 8.
+The ECO's targets are given below.
+
+| ECO 3 target | Limit, goal or aim | rhea_atu_eco3 (run 52) |
+|---|---|---|
+| Setup WNS func, SS / TT / FF | >= 0 | +31.1 / +148.4 / +206.8 ps (release 1.4: +31.1 ps at SS) |
+| Hold WNS func, SS / TT / FF | >= 0; aim: 10 ps at FF | +28.9 / +22.2 / +14.2 ps |
+| Setup WNS shift, SS / TT / FF | >= 0 | +686.5 / +766.4 / +809.0 ps, scan_en's paths included |
+| scan_en to the SE pins, setup SS / hold FF (own timing) | >= 0, with the 4 ns budget | +4,046.8 / +22.0 ps; pclk chain +3,839.3 ps against its bound; 1.82 ns from the port to the last pin at SS |
+| New ends (force registers' D), setup SS / hold FF (own extraction) | >= 0 | +189.6 / +86.7 ps |
+| Conflict-free hit latency; translations per cycle | <= 10 cycles; >= 1.4 | 9; 1.765 |
+| SCRUB_INTERVAL = 1, lone hit; stream (own bench phases) | answered within t + 10; every request within s + 77 | t + 9; last answer at s + 63 (release 1.4 RTL: no answer) |
+| Cells added, removed, resized, moved (goals) | <= 4, 0, 0, 0 | 4, 0, 0, 0 |
+| Nets rerouted (goal, from the plan's estimate) | <= 16 | 14 |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged |
+| Clock latency / skew / port skew; IR; power | 350 / 80 / 47.05 ps; 3 %; estimate | 262.4 / 46.2 / 30.6 ps; 1.75 / 1.80 %; 77.75 mW |
+| Lines / branches; mutants all / control; gatesim | 90 %; 85 / 70 % | 96.8 / 96.2 %; 29 of 30 / 19 of 20; 24 of 24 |
+| DRC, LVS, routing | clean | clean; the deck checked 211 of 320 windows over runs 52 and 53 and ten draws, 16 of the 18 that the ECO's cells and rerouted nets touch |
+| Antenna ratios | checked | not checked: the kit gives no antenna rules |
+| Routed netlist equal to the ECO 3 RTL (own check) | proved | proved in 9 s; fails on release 1.4's netlist |
+| Scan shift, four-state reset, clock tree, SLVT share, track share (own checks) | pass | pass; SLVT 20.8 %; M7 / M6 29.18 / 11.50 % |
+
+![ECO 3's four cells (red) on the die](doc/images/rhea_atu_eco3_cells.png)
+
 **Release 1.4** is tag `rhea_atu-1.4`, the commit that records run 46:
 `make release` on a clean clone of commit 95e4bfe; the tagged commit
 adds records and documents only
@@ -304,6 +362,25 @@ hold its changes.
 
 ## Open
 
+- SCRUB_INTERVAL = 1 stops every new request of a bank in the released
+  levels that keep the old scrubber: `rhea_atu` (1.0), `rhea_atu_eco1`
+  (1.1), `rhea_atu_1120`, `rhea_atu_spare` (1.3.1) and `rhea_atu_eco2`
+  (1.4). Software for them must never write 1 to the register
+  (integration notes, section 12.2). `rhea_atu_eco3` (1.5) is mended.
+- The same levels time no path from scan_en in any mode, since both
+  modes hold it by case analysis; their constraints stay as released.
+- In `rhea_atu_eco3` the hold of scan_en at the 109 SE pins of the pclk
+  chain is not checked: they take scan_en as a crossing from clk, with
+  no hold relation between the clocks (design review, H4).
+- The ECO 3 bench's lone-hit case allows t + 10 but saw t + 9 at every
+  period tried, so the end of its bound with a forced read in the hit's
+  cycle is not reached; like ECO 2's, the ECO 3 bench is not in `make
+  test` (sign-off compiles it in about 2,200 s), only its lock and
+  design check.
+- Release 1.5 re-signed only its own level. The four earlier layouts
+  that it is built on were rebuilt by make in run 53 with final DEFs
+  equal to run 46's, but were not signed off again in this session,
+  and the 1.12 GHz grade was not rebuilt.
 - Antennas are not checked at any level: the kit's technology and cell
   LEFs carry no antenna rules, so the router's antenna check cannot find
   a violation and sign-off marks its antenna check not applicable. The
@@ -425,8 +502,9 @@ placed DEF, and the start-edge sweep of the migration run with its
 self-test (`make start-edge-sweep start-edge-selftest`, about a minute,
 testbench README section 5.1), and for the spare-cell base its lock and
 design check and the check that its patched sources equal the ECO's,
-and for ECO 2 its lock and design check (`make eco2-design`, on the
-sources patched after ECO 1's; its bench is left out, see Open):
+and for ECO 2 and ECO 3 their lock and design checks (`make
+eco2-design eco3-design`, on the sources patched after ECO 1's; their
+benches are left out, see Open):
 13 min 47 s from a clean clone of f3ce016 with an empty HOME, eight
 threads on an otherwise idle machine (run 48), and 22 min 11 s for the
 test set without ECO 2's check from a clean clone of 95e4bfe with an empty HOME, four
@@ -435,16 +513,16 @@ c97e11d in run 43), and 13 min 16 s for
 release 1.2.1's test set on an idle machine with three jobs of 8
 threads (run 27). `make place`, `make route` and `make final`
 take release 1.0 further, and `make` builds the hand-off views of
-release 1.0, the ECO, the grade, the spare-cell base and ECO 2 with
-their manifests (`make spare` and `make eco2` for one level alone).
-`make signoff` rebuilds the five levels, runs the project's checks on
-the five layouts (for the base also the reserve check, the base-mask
+release 1.0, the ECO, the grade, the spare-cell base, ECO 2 and ECO 3
+with their manifests (`make spare`, `make eco2` and `make eco3` for one
+level alone). `make signoff` rebuilds the six levels, runs the
+project's checks on the six layouts (for the base also the reserve check, the base-mask
 reference, the spare-cell table, the LEF comparison with 1.1 and the
 fix cost; for ECO 2 the netlist patch with its comparison against the
 resynthesized cones, the clock and supply wiring, the base-mask
 comparison, the layer comparison, the reserve check with the used
 spares, the LEF comparison and the marked spare-cell table; each with
-its self-test where it judges) and the whole sign-off of the five
+its self-test where it judges) and the whole sign-off of the six
 configurations. `make release` does the same under the sign-off
 command's release bars and runs the protocol models (`make model`,
 needs rumur) with it: 3 h 17 min from empty with three jobs of 10
@@ -479,11 +557,11 @@ for `make model`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `rtl/`, `sram/` | RTL of release 1.0 and the SRAM behavioral models |
-| `eco/` | functional ECO 1 and metal-only ECO 2: RTL, model and testbench patches, netlist and layout patch scripts, ECO 2 plan |
+| `eco/` | functional ECO 1, metal-only ECO 2 and functional ECO 3: RTL, model and testbench patches, netlist and layout patch scripts, ECO 2 and ECO 3 plans |
 | `grade/` | the 1.12 GHz grade: make include, settings, pin table of the 1.1 layout |
 | `spare/` | the spare-cell base: make include, settings, design description, reserve picture |
 | `model/`, `tb/` | reference model, Murphi models, testbench |
-| `constraints/` | SDC of the func and shift modes |
+| `constraints/` | SDC of the func and shift modes, and ECO 3's shift mode with scan_en timed |
 | `kit/`, `tests/kit/` | seven-layer kit derivation and its check |
 | `flow/`, `checks/` | layout stages and the project's own checks |
 | `tools/` | tool command lines, synthesis script, hooks |
