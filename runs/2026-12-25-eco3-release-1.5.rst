@@ -204,8 +204,9 @@ The ten DRC draws of ``make eco3-drc-draws`` (seeds 1 to 10) on run
 52's layout, with the whole and release samples, checked 211 of the 320
 windows, all clean. The rerouted and new nets run through 18 windows;
 16 of them were checked, the three that hold the new cells among them.
-Windows (12,12) and (12,13) were not checked by these draws (section
-9).
+Six more draws (seeds 11 to 16, after the release run) brought the
+count to 227 windows, all clean, and left the same two windows of
+rerouted wires, (12,12) and (12,13), unchecked (section 9).
 
 8 CI (run 54)
 =============
@@ -224,7 +225,6 @@ passed".
   rebuilt.
 * The hold of scan_en at the pclk chain's SE pins, a crossing.
 * Case 1's bound of t + 10 with a forced read in the hit's cycle.
-* No DRC draws beyond the whole and release samples were made on the
-  ECO's layout. The four new cells and their nets lie near x = 128 um,
-  y = 127 to 140 um; whether the samples held those windows was not
-  determined.
+* DRC windows (12,12) and (12,13), through which rerouted nets of the
+  ECO run, were checked by none of the whole and release samples and
+  sixteen draws.

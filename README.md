@@ -11,8 +11,8 @@ block, `rhea_atu`, in ASAP7 on the seven-layer stack (M1 to M7) at
 
 ![Routed layout of release 1.1](doc/images/rhea_atu_layout.png)
 
-**Release 1.5** is the sixth level, `rhea_atu_eco3`, the **functional
-ECO 3** on the routed database of release 1.4 (`eco/eco3.rst`,
+**Release 1.5** is tag `rhea_atu-1.5`, the commit that records run 53;
+it adds the sixth level, `rhea_atu_eco3`, the **functional ECO 3** on the routed database of release 1.4 (`eco/eco3.rst`,
 integration notes section 12). It repairs two faults of release 1.4
 and every earlier level:
 
@@ -62,7 +62,7 @@ The ECO's targets are given below.
 | Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged |
 | Clock latency / skew / port skew; IR; power | 350 / 80 / 47.05 ps; 3 %; estimate | 262.4 / 46.2 / 30.6 ps; 1.75 / 1.80 %; 77.75 mW |
 | Lines / branches; mutants all / control; gatesim | 90 %; 85 / 70 % | 96.8 / 96.2 %; 29 of 30 / 19 of 20; 24 of 24 |
-| DRC, LVS, routing | clean | clean; the deck checked 211 of 320 windows over runs 52 and 53 and ten draws, 16 of the 18 that the ECO's cells and rerouted nets touch |
+| DRC, LVS, routing | clean | clean; the deck checked 227 of 320 windows over runs 52 and 53 and sixteen draws, 16 of the 18 that the ECO's cells and rerouted nets touch ((12,12) and (12,13) unchecked) |
 | Antenna ratios | checked | not checked: the kit gives no antenna rules |
 | Routed netlist equal to the ECO 3 RTL (own check) | proved | proved in 9 s; fails on release 1.4's netlist |
 | Scan shift, four-state reset, clock tree, SLVT share, track share (own checks) | pass | pass; SLVT 20.8 %; M7 / M6 29.18 / 11.50 % |
@@ -377,6 +377,9 @@ hold its changes.
   cycle is not reached; like ECO 2's, the ECO 3 bench is not in `make
   test` (sign-off compiles it in about 2,200 s), only its lock and
   design check.
+- DRC windows (12,12) and (12,13), crossed by rerouted nets of ECO 3,
+  were checked by none of the 18 DRC samples on its layout (runs 52 and
+  53 and sixteen draws).
 - Release 1.5 re-signed only its own level. The four earlier layouts
   that it is built on were rebuilt by make in run 53 with final DEFs
   equal to run 46's, but were not signed off again in this session,
