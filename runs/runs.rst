@@ -71,6 +71,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 52     0859ca9  ECO 3 --record   +31.1     0         +14.2      \-        0      15,196
 53     9cfceaf  ECO 3 release    +31.1     0         +14.2      \-        0      15,196
 54     9cfceaf  CI (make test)   \-        \-        \-         \-        \-     15,196
+55     6c88839  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -194,7 +195,9 @@ base's), run 50 the ECO 3 testbench on the ECO 3 and release 1.4 RTL in
 builds with sign-off's Verilator flags, and run 51 a probe simulation
 for the cycle figures of the interface specification. Run 52 is the
 ECO's layout built by make and its whole sign-off with ``--record``,
-run 53 ``make eco3-release`` in a clone, and run 54 ``.ci/run``. The
+run 53 ``make eco3-release`` in a clone, and runs 54 and 55
+``.ci/run`` at 9cfceaf (855 s) and at 6c88839 (828 s, on an idle
+machine, after the picture rule and the records). The
 ECO routes its changed nets incrementally, so no global-route overflow
 is measured; its area is that of the base's synthesized netlist with
 four gates added.
