@@ -524,12 +524,16 @@ main domain and are reached through a request/acknowledge handshake.
 PREADY then stays low for three pclk cycles of the access phase, four
 when the access follows the previous one with no idle cycle, and one
 more for each of the two handshake synchronizers that resolves late,
-six at most (a write to INVALIDATE_KEY waits longer, as stated
-below). After presetn rises, the APB side waits seven pclk cycles before
-it raises a request, so that an acknowledge of an abandoned access has
-passed, and the first access to a main-domain register ends by the 15th
-rising edge of pclk after presetn rises, the 17th at most. While the
-main domain is in reset, an access to them ends at once with PSLVERR.
+six at most (a write to INVALIDATE_KEY or a migration start can wait
+longer, as stated below). After presetn rises, the APB side waits seven
+pclk cycles before it raises a request, so that an acknowledge of an
+abandoned access has passed, and the first access to a main-domain
+register ends by the 15th rising edge of pclk after presetn rises, the
+17th at most, unless presetn abandoned a write to INVALIDATE_KEY or a
+migration start while it was waiting as stated below. That write still
+takes effect once what it waited for is done, and the first access
+waits until then. While the main domain is in reset, an access to them
+ends at once with PSLVERR.
 DOMAIN bit 0 reaches the APB side through a synchronizer: after rst_n
 falls, an access whose setup phase starts at the fourth rising edge of
 pclk after the fall, or later, reads it 0.
@@ -586,7 +590,12 @@ UNCORRECTABLE_LOCATION is cleared by a write in the same way, and by
 its read as well. From ECO 2 on it is RW1C: a read changes nothing, and
 a write clears the bits written 1 as section 8.1 states, and ends
 without error. A write to INVALIDATE_KEY waits, with PREADY low, while
-an earlier one is still pending. All registers except ID and DOMAIN are
+the invalidation of an earlier key, written to INVALIDATE_KEY or made
+by a migration start, is still pending (STATUS bit 1), or while a
+migration install is pending. A write to MIGRATE_CONTROL that starts a
+migration waits in the same way while such an invalidation is pending.
+An invalidation and an install wait for a tag clear that is running
+(STATUS bit 0). All registers except ID and DOMAIN are
 reset by rst_n and keep their values through presetn, except that an
 access abandoned by presetn may have taken effect (section 10).
 

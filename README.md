@@ -479,6 +479,14 @@ hold its changes.
   software (interface specification, sections 8.1 and 10). ECO 2
   (`rhea_atu_eco2`, release 1.4) closes this: a read no longer clears,
   and the bench shows 18 abandoned reads leaving the location.
+- When presetn abandons a write to INVALIDATE_KEY or a migration start
+  that waits in the main domain, the write still takes effect, and the
+  first access after presetn waits for it beyond the 17th pclk edge
+  (interface specification, section 9; the 26th to the 41st edge with a
+  second invalidate-all in the probe of run 56). This holds in every
+  level, since no ECO patch changes the configuration unit's handshake.
+  The bench's presetn run abandons no waiting write, so the
+  exception is shown by that probe only, which is not kept.
 - The hold margin inside the block is 6.2 ps at FF on a scan link, as in
   release 1.0; flat timing at the top that reads 4 to 6 ps worse inside
   a block leaves little of it (`doc/integration.rst`, section 1.2).
