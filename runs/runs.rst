@@ -72,6 +72,8 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 53     9cfceaf  ECO 3 release    +31.1     0         +14.2      \-        0      15,196
 54     9cfceaf  CI (make test)   \-        \-        \-         \-        \-     15,196
 55     6c88839  CI (make test)   \-        \-        \-         \-        \-     15,196
+56     a4bb1fa  presetn probe    \-        \-        \-         \-        \-     \-
+57     a4bb1fa  ECO 2 frozen     \-        \-        \-         \-        \-     \-
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -201,3 +203,11 @@ machine, after the picture rule and the records). The
 ECO routes its changed nets incrementally, so no global-route overflow
 is measured; its area is that of the base's synthesized netlist with
 four gates added.
+
+Runs 56 to 58 are recorded in ``2026-12-25-presetn-bound.rst``. Run 56
+is a probe simulation of the ECO 3 RTL for the first APB access after
+presetn when presetn abandons a write that waits in the main domain,
+which corrected the interface specification, section 9. Run 57 is
+``signoff run --only frozen`` of ``rhea_atu_eco2``, to try its
+``tool:`` row again (same 20 VIA12 changes). Run 58 is ``.ci/run`` on
+the commit with these records. None of them built or changed a layout.

@@ -102,7 +102,7 @@ the Open list).
 | Cells added, removed, resized, moved (goals) | 0 each | 0, 0, 0, 0 |
 | Nets rerouted (goal, from the plan's estimate) | <= 40 | 24 (23 of the patch, one neighbour) |
 | Frozen ports, pins, pin order, outline, clock tree, base_layers | unchanged | unchanged |
-| Frozen layer M1 | unchanged | fails the release bars, a `tool:` row in `signoff/pending`: 20 VIA12 placed or removed on M1 pins count as M1 changes; the M1 mask (GDS 19/0) is unchanged (own checks below); tried again in this session's runs 45 and 46, same result |
+| Frozen layer M1 | unchanged | fails the release bars, a `tool:` row in `signoff/pending`: 20 VIA12 placed or removed on M1 pins count as M1 changes; the M1 mask (GDS 19/0) is unchanged (own checks below); tried again in runs 45, 46 and 57 (the last with signoff 1.6d), same 20 changes |
 | Base-mask comparison against the base's reference (own check) | pass | pass, 0 differences |
 | Changed GDS layers (own check) | none below V1 | 12: V1 to V6, M2 to M7; 13 of 320 DRC windows |
 | Clock and supply wiring against the base (own check) | unchanged | 1,172 clock nets and VDD, VSS unchanged |
@@ -396,8 +396,8 @@ hold its changes.
   of `signoff/pending`, so `rhea_atu_eco2` gives SIGNOFF OPEN in a
   whole run and SIGNOFF FAIL under the release bars (run 46, 29
   passed), and release 1.4 is not signed off by the command at that
-  level. The item was run again in this session with the same version
-  of the command (runs 45 and 46) and gave the same 20 changes. It counts each VIA12 that
+  level. The item was run again in runs 45, 46 and 57 (the last with
+  signoff 1.6d) and gave the same 20 changes each time. It counts each VIA12 that
   the ECO places on or takes off a cell's M1 pin (20 of them) as an M1
   change, although the via's M1 enclosure lies inside the pin; no change
   that reconnects an M1 pin can pass it. The project's base-mask
