@@ -40,8 +40,7 @@ Run    Commit   What
                 (section 2)
 57     a4bb1fa  ``signoff run --only frozen`` of ``rhea_atu_eco2`` on the rebuilt
                 release 1.4 layout, to try its ``tool:`` row again (section 3)
-58     \-       ``.ci/run`` on a clean clone of the commit with these records
-                (section 4)
+58     9961544  ``.ci/run`` on a clean clone (section 4)
 =====  =======  ====================================================================
 
 2 Probe (run 56)
@@ -140,7 +139,8 @@ The row stays.
 4 CI (run 58)
 =============
 
-See the runs table for the commit and time.
+``.ci/run`` on a clean clone of 9961544, run with ``env -i``, an empty
+HOME and eight threads on cores 0 to 7, passed in 805 s.
 
 5 Not done
 ==========

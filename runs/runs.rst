@@ -74,6 +74,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 55     6c88839  CI (make test)   \-        \-        \-         \-        \-     15,196
 56     a4bb1fa  presetn probe    \-        \-        \-         \-        \-     \-
 57     a4bb1fa  ECO 2 frozen     \-        \-        \-         \-        \-     \-
+58     9961544  CI (make test)   \-        \-        \-         \-        \-     15,196
 =====  =======  ===============  ========  ========  =========  ========  =====  ==========
 
 Runs 1 to 3 give the flow's own figures, runs 4 to 8 those of the
@@ -210,4 +211,4 @@ presetn when presetn abandons a write that waits in the main domain,
 which corrected the interface specification, section 9. Run 57 is
 ``signoff run --only frozen`` of ``rhea_atu_eco2``, to try its
 ``tool:`` row again (same 20 VIA12 changes). Run 58 is ``.ci/run`` on
-the commit with these records. None of them built or changed a layout.
+a clean clone of 9961544 (805 s). None of them built or changed a layout.
